@@ -90,7 +90,10 @@ $(SLICE_PHYS)/%: export PHYS_MACRO_LEFS = $(PHYS_PLATFORM)/lef/fakeram7_64x256.l
 $(SLICE_PHYS)/%: export PHYS_MACRO_LIBS = $(PHYS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 $(SLICE_PHYS)/%: export PHYS_SCAN_CHAINS = clk_core clk_core clk_core clk_core
 $(SLICE_PHYS)/%: export PHYS_SCAN_EXCLUDE =
-$(SLICE_PHYS)/%: export PHYS_DENSITY = 0.65
+# The slice's cells fill 48% of its free area. At a placement density of 0.65 the placer packed the command and key
+# registers at 80% in the north-east corner below their pins while the south column stayed sparse, and detailed
+# routing failed there; 0.55 spreads them.
+$(SLICE_PHYS)/%: export PHYS_DENSITY = 0.55
 $(SLICE_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M6
 $(SLICE_PHYS)/%: export PHYS_HOLD_MARGIN = 6
 $(SLICE_PHYS)/%: PHYS_IMAGE_STRAPS = M5 M6

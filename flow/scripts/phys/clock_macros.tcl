@@ -58,9 +58,9 @@ proc stand_in_macro_clocks {insts} {
   return $stand_ins
 }
 
-# Each macro gets a buffer of the same cell as the leaf that clocked its stand-in. Its input is tapped from the
-# leaf's own input net or a net further up the tree, whichever brings the macro nearest the registers' mean
-# latency, so the leaf's net carries no macro pin and is not stretched to reach it.
+# Each macro gets a buffer of the same cell as the leaf that clocked its stand-in, in the leaf's place. Its input is
+# tapped from the leaf's own input net or a net further up the tree, whichever brings the macro nearest the
+# registers' mean latency. The leaf's net so carries no macro pin, and the tapped net is not stretched to the macro.
 proc hang_macro_clocks {stand_ins} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -82,7 +82,7 @@ proc hang_macro_clocks {stand_ins} {
       }
       set above [[$upper findITerm A] getNet]
     }
-    lassign [$stand_in getLocation] x y
+    lassign [$leaf getLocation] x y
     odb::dbInst_destroy $stand_in
 
     set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]"

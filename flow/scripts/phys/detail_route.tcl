@@ -29,7 +29,9 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 utl::report "Router violations: $markers"
 if {$markers > 0} {
-  utl::error FLW 42 "Detailed routing left $markers violations, listed in $reports/5_route_drc.rpt."
+  write_db $results/5_route_failed.odb
+  utl::error FLW 42 "Detailed routing left $markers violations, listed in $reports/5_route_drc.rpt, and the\
+    database is in 5_route_failed.odb."
 }
 check_antennas -report_file $reports/5_route_antennas.rpt
 report_design_area

@@ -28,10 +28,11 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_grt_c
 
 # Repair on the routed parasitics, in the functional mode for setup and with scan_en free for hold, as after the
 # tree. Each round moves cells, and their nets are routed again before the next round reads them.
-# Repair can put a wire buffer over a bank, where the nearest free row is further off than the placer's default reach.
+# Repair can put a wire buffer over a bank, where the nearest free row can be further off than 60 um, so the
+# placer may search the whole slice.
 proc reroute {} {
   global_route -start_incremental
-  detailed_placement -max_displacement {60 60}
+  detailed_placement -max_displacement {150 150}
   global_route -end_incremental
   estimate_parasitics -global_routing
 }

@@ -14,7 +14,10 @@ repair_design
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
-# Hold with scan_en free, so that the shift paths are repaired too
+# Hold with scan_en free, so that the shift paths are repaired too. The platform bars every *xp* cell, the HB delay
+# cells among them, but each of those gives the delay of two or three small buffers in one site row, which counts
+# where the input and scan registers crowd beside the pins.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(PHYS_HOLD_MARGIN)
 
 detailed_placement

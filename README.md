@@ -60,7 +60,7 @@ simulation on final netlists, and RTL freeze. signoff/pending lists what fails t
 
 ## Using it
 
-The test command is `make ci`. It runs the model's self-test, `signoff run --only lock,design,bench,mutants` at both
+The test command is `make ci`. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the four-state reset check in Icarus, the release set-up and the withdrawn-shape check, synthesis of both
 levels, the slice's stages through detailed placement with the floorplan and scan check, and `signoff run --early`
 on the placed slice and on the top's netlist. It ends with a line of passed and failed checks.
