@@ -12,7 +12,11 @@ SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own Ope
 **Status: not signed off.** Both levels are placed at full size and meet the placed-timing target. Clock tree,
 routing, GDS and the whole sign-off run are in progress and are listed below as open. The RTL has not changed since
 commit dad7e5c, and every figure below comes from runs of that RTL on commits dad7e5c to c4e359b, as the Run column
-says. signoff/pending lists every item that the whole sign-off run fails today, with its cause.
+says. Commit 24d5367 then spread the slice's placement (density 0.55) and gave the top the first 30 ps of the
+command inputs' hold; that slice was rebuilt through the clock tree (setup +3.05 ps, hold +6.01 ps, 803 hold
+buffers) and global routing (no overflow), and stops in the repair after global routing
+(runs/dacl_slice_route.rst). The placed figures below are from the earlier runs. signoff/pending lists every item
+that the whole sign-off run fails today, with its cause.
 
 ## Targets and results
 
@@ -55,6 +59,9 @@ simulation on final netlists, and RTL freeze. signoff/pending lists what fails t
 - Four mutants survive, within the bars: an ECC_INJECT enable inverted at one bit position (slice), the slice's
   response fields loading while `rsp_valid` is low, which the top never reads (slice and top), and a one-cycle
   change in the spacing of the two slots of a session write, which the interface leaves free (top).
+- The repair after the slice's global routing puts five wire buffers over a bank, where the placer cannot
+  legalize them (DPL-0036), and the cause is not found yet. Most of the slice's 803 hold buffers after the tree
+  sit on scan links between registers of different gated trees.
 - The five-lane slice is congested in its lane column (global placement congestion 1.33), and its first detailed
   route needed many passes.
 
