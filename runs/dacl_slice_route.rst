@@ -160,7 +160,14 @@ buffers at y = 142.56 um, on the north edge of the bank at the north-west corner
 lies within 27 um. Their nets run from wire buffers at x = 36.6 um, y = 56 to 69 um in the west channel to cells at
 about x = 50 um, y = 103 um, so the buffers sit far off any short path between driver and sinks.
 
-What follows: find why the repair puts wire buffers there (the global route of those nets, or the repair's own
-choice of position over a macro), and give the first repair after global routing positions it can legalize. The
-slice is not routed yet, so the top's clock tree and routing, which read the routed slice's insertion delay, have
-not started in this attempt either.
+A second scratch session read the global route guides of one of those nets, ``decoded_rule[64]`` of lane 1, before
+the repair. Its driver sits at x = 43.9 um, y = 51.0 um in the column and its two sinks at about x = 50 um,
+y = 103 um, 55 um apart. The global router took it west over the banks on M6 to x = 1.1 um, north on M5 along the
+slice's west edge from y = 59 to 142.5 um, east on M2 along the north strip and back down the column: about 250 um.
+The banks block only M1 to M4, so M5 and M6 over them are free, and the router sends nets round the column, whose
+vertical layers are full, by that path. The repair then buffers the long route where it lies, over a bank.
+
+What follows: keep the column's nets in the column, by opening vertical capacity there (the lanes' words and the
+hold buffers both run along it) or by limiting the router's detours over the banks, and judge the change at global
+routing by the detoured nets and by the repair's buffers. The slice is not routed yet, so the top's clock tree and
+routing, which read the routed slice's insertion delay, have not started in this attempt either.

@@ -59,8 +59,9 @@ simulation on final netlists, and RTL freeze. signoff/pending lists what fails t
 - Four mutants survive, within the bars: an ECC_INJECT enable inverted at one bit position (slice), the slice's
   response fields loading while `rsp_valid` is low, which the top never reads (slice and top), and a one-cycle
   change in the spacing of the two slots of a session write, which the interface leaves free (top).
-- The repair after the slice's global routing puts five wire buffers over a bank, where the placer cannot
-  legalize them (DPL-0036), and the cause is not found yet. Most of the slice's 803 hold buffers after the tree
+- The slice's global router sends nets of its full lane column round over the banks on M5 and M6 (one 55 um net
+  took about 250 um), and the repair after it puts five wire buffers on such a route over a bank, where the placer
+  cannot legalize them (DPL-0036). Most of the slice's 803 hold buffers after the tree
   sit on scan links between registers of different gated trees.
 - The five-lane slice is congested in its lane column (global placement congestion 1.33), and its first detailed
   route needed many passes.
