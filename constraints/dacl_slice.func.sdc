@@ -33,13 +33,9 @@ set outside [at_mean_arrival clk_core]
 # Row commands and rule staging
 # The top's issue register sits beside these pins and the slice keeps its logic ahead of its registers short,
 # so each side gets 550 ps of the cycle. The reset comes retimed from the top's synchronizer.
-# The top's share also holds the first 30 ps of the minimum delay: its issue register's clock-to-output and the
-# spine's repeaters give about that, and the top's hold repair, which reads this slice's timing view, adds the
-# rest in the north band. With 0 ps here, the slice took 478 hold buffers on these inputs in its north-east
-# corner, which then failed detailed routing.
 set command_inputs [get_ports {cmd_* reg_valid reg_word reg_wdata rst_core_n}]
 set_input_delay {*}$outside -max 550 $command_inputs
-set_input_delay {*}$outside -min 30 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
 
 # Responses and read-back
 set response_outputs [get_ports {rsp_* reg_rdata}]

@@ -36,7 +36,7 @@ set outside [at_mean_arrival clk_core]
 # so each side gets 550 ps of the cycle. The reset comes retimed from the top's synchronizer.
 set command_inputs [get_ports {cmd_* reg_valid reg_word reg_wdata rst_core_n}]
 set_input_delay {*}$outside -max 550 $command_inputs
-set_input_delay {*}$outside -min 30 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
 
 # Responses and read-back
 set response_outputs [get_ports {rsp_* reg_rdata}]

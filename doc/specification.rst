@@ -195,11 +195,7 @@ input at its pins and drives each output from a register, so its share needs onl
 hold buffers. The top's share holds the spine wire, up to about 300 um from the center of the north band to slice 0
 or 3. We give the top 550 ps of the 909 ps cycle on every slice port, and the slice the rest (909 - 550 - 27 ps of
 uncertainty = 332 ps). Flat timing of the first placement measured about 330 ps from a slice's response register to
-its pin, inside that share. The top's share also holds the first 30 ps of the minimum delay on the command
-inputs: its issue register's clock-to-output and the spine's repeaters give about that, and the top's hold repair,
-which reads the slice's timing view, adds the rest in the north band. With 0 ps there, the slice's clock tree stage
-took 478 hold buffers on those inputs in its north-east corner, and that corner then failed detailed routing
-(runs/dacl_slice_route.rst).
+its pin, inside that share.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +203,7 @@ took 478 hold buffers on those inputs in its north-east corner, and that corner 
    * - Slice ports
      - Budget
    * - ``cmd_*``, ``reg_valid``, ``reg_word``, ``reg_wdata``, ``rst_core_n``
-     - input delay 550 ps max, 30 ps min
+     - input delay 550 ps max, 0 ps min
    * - ``rsp_*``, ``reg_rdata``
      - output delay 550 ps max, 0 ps min
    * - scan ports in ``func``

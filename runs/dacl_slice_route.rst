@@ -116,7 +116,8 @@ Second attempt: placement density 0.55 and 30 ps of minimum input delay
 -------------------------------------------------------------------------
 
 Two changes answer the crowded north-east corner. The placement density of the slice went from 0.65 to 0.55, and
-the command inputs' minimum input delay from 0 to 30 ps (the specification's port budgets say why). The whole slice
+the command inputs' minimum input delay from 0 to 30 ps, so that the top's share would hold the first 30 ps of their
+hold. The whole slice
 was rebuilt from synthesis on a fresh machine with ``make synth-slice`` and ``make build/phys/dacl_slice/4_cts.odb
 phys-slice-views`` (this working tree on commit 2c56ad7), in 25 minutes:
 
@@ -136,6 +137,17 @@ Of the 814 hold buffers and delay cells counted after the tree in the first tria
 flop's SI pin, 159 on a D pin and 63 on an inverter, and only 170 lie behind input ports. The scan links between
 registers of different gated trees now take most of the hold repair; stitching each chain within one gated tree is
 the next change to weigh.
+
+The landing check then failed on the 30 ps. ``signoff``'s ``sdc`` check holds the slice's minimum input delay at
+0 or less, as the locked limits set it:
+
+::
+
+    FAIL  sdc          19 of 20 items passed, 18 s
+            fail input_delay/func: cmd_first, cmd_key[0], cmd_key[100] and 159 more: [0.03, 0.55] ns as written at SS (min at most 0, max at least 0.55)
+
+The minimum input delay is back at 0 ps, and the hold buffers on the command inputs stay in the slice. The figures
+of this section are from the run with 30 ps; a run at 0 ps and density 0.55 is still to come.
 
 Global routing converged after 15 extra iterations with no overflow:
 

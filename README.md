@@ -12,10 +12,10 @@ SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own Ope
 **Status: not signed off.** Both levels are placed at full size and meet the placed-timing target. Clock tree,
 routing, GDS and the whole sign-off run are in progress and are listed below as open. The RTL has not changed since
 commit dad7e5c, and every figure below comes from runs of that RTL on commits dad7e5c to c4e359b, as the Run column
-says. Commit 24d5367 then spread the slice's placement (density 0.55) and gave the top the first 30 ps of the
-command inputs' hold; that slice was rebuilt through the clock tree (setup +3.05 ps, hold +6.01 ps, 803 hold
-buffers) and global routing (no overflow), and stops in the repair after global routing
-(runs/dacl_slice_route.rst). The placed figures below are from the earlier runs. signoff/pending lists every item
+says. Commit 24d5367 then spread the slice's placement (density 0.55) and tried a 30 ps minimum input delay on the
+command inputs, which signoff's sdc check refuses, so it is back at 0 ps. The slice with 30 ps was rebuilt
+through the clock tree (setup +3.05 ps, hold +6.01 ps, 803 hold buffers) and global routing (no overflow), and
+stopped in the repair after global routing (runs/dacl_slice_route.rst). The placed figures below are from the earlier runs. signoff/pending lists every item
 that the whole sign-off run fails today, with its cause.
 
 ## Targets and results
