@@ -292,16 +292,31 @@ module dacl_slice
 
   assign readback_load = |lane_fetched;
 
-  always_comb begin
-    fetched_rule = '0;
-    fetched_corrected = 1'b0;
-    fetched_uncorrectable = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      fetched_rule = fetched_rule | (lane_rule[lane] & {RULE_BITS{lane_fetched[lane]}});
-      fetched_corrected = fetched_corrected | (lane_rule_corrected[lane] & lane_fetched[lane]);
-      fetched_uncorrectable = fetched_uncorrectable | (lane_rule_uncorrectable[lane] & lane_fetched[lane]);
+  // The fetched word is an OR of the lanes' words, each gated by its fetch bit, taken in the order of the banks'
+  // heights in the slice floorplan (Pewsey-DACL specification, Floorplan): the west bank of each level, then the east bank beside
+  // it. Each partial is kept through synthesis, so one rule-wide partial climbs the lane column past each level rather
+  // than a word from every lane below it.
+  localparam int WEST_LANES = (LANES + 1) / 2;
+
+  function automatic int readback_lane(int position);
+    return (position % 2 == 0) ? position / 2 : WEST_LANES + position / 2;
+  endfunction
+
+  for (genvar position = 0; position < LANES; position++) begin : g_readback
+    localparam int LANE = readback_lane(position);
+    logic [RULE_BITS+1:0] term;
+    (* keep *) logic [RULE_BITS+1:0] partial;
+
+    assign term = {lane_rule_uncorrectable[LANE], lane_rule_corrected[LANE], lane_rule[LANE]}
+                & {(RULE_BITS + 2){lane_fetched[LANE]}};
+    if (position == 0) begin : g_first
+      assign partial = term;
+    end else begin : g_next
+      assign partial = g_readback[position - 1].partial | term;
     end
   end
+
+  assign {fetched_uncorrectable, fetched_corrected, fetched_rule} = g_readback[LANES - 1].partial;
 
   dacl_clock_gate u_readback_gate (
     .clk       (clk_core),

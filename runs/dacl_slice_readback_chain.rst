@@ -1,0 +1,146 @@
+Slice: the read-back word as a chain up the lane column
+=======================================================
+
+The repair after the slice's global routing stopped with DPL-0036 on wire buffers over a bank
+(``dacl_slice_route.rst``). This record follows the cause to the lane column's vertical demand and the change to
+the RTL that answered it. All runs are on a fresh machine, from synthesis, with the committed stage scripts; the
+global routing trials ran the stage's own layer adjustments (5% on vertical layers, 20% on horizontal ones) in
+scratch sessions, on the database named in each row. Timing is at SS with global-route parasitics.
+
+Where the column's nets went
+----------------------------
+
+On commit 0c49e00 the slice (14,549 cells after synthesis) placed and built its tree as before: setup +3.05 ps at SS
+and hold +5.79 ps at FF after the tree. Global routing of ``4_cts.odb`` converged after 18 extra iterations with no
+overflow, but timing on its parasitics read very differently from the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics of ``4_cts.odb``
+     - WNS (ps)
+     - TNS (ps)
+   * - Placement estimate
+     - +8.95
+     - 0
+   * - Global routes
+     - -235.75
+     - -11,935
+
+The worst path ends on a bank's ``wd_in[152]``, and its last buffer takes 395 ps on a 16 fF net. The guides of the
+net above it (``net2555``, write data from the staging logic to the banks of lanes 2, 1, 0 and 3) run west on M6
+over the banks to x = 0, then north on M3 in the die margin, outside the core, from y = 39 to 139 um. The margin has
+no cells and no straps, so the router found every track in it free: in 4 um bins across the slice, the bin at x = 0
+carried 2,794 um of vertical M3 guides and 2,866 um of M5, while M5 over the west banks, which block only M1 to M4,
+carried 589 to 966 um a bin against 5,400 to 6,500 in the column.
+
+A scratch session classified each net with vertical guides in the column (x = 35.4 to 60.5 um) by its final loads
+through buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets ending on
+     - Vertical M3 and M5 guides in the column (um)
+   * - bank write data (``wd_in``)
+     - 24,086
+   * - raw word registers (bank read data)
+     - 8,018
+   * - key fan-out (from the key registers)
+     - 5,622
+   * - scan links
+     - 3,376
+   * - read-back register, directly
+     - 1,178
+   * - other gates
+     - 27,948
+
+Grouped by net name on the placed database, the lanes' ``decoded_rule`` nets alone took 26,185 um of the column's
+112,223. Each lane's corrected word fed both its own rule register and an OR over all lanes into the read-back
+register beside the north pins. Synthesis built that OR as one tree per bit, so a word from each lower lane climbed
+the column: 456 bits past the first level of banks and 912 past the second, beside the 256-bit write bus and the
+key.
+
+Trials that did not serve
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Database
+     - Extra iterations
+     - Overflow
+     - WNS (ps)
+     - Why not kept
+   * - Stage as committed
+     - 3_place, 0c49e00
+     - 15
+     - 0
+     - -93.6
+     - baseline
+   * - East stack centred on the west one (x offset 23.22 um)
+     - 3_place
+     - 40
+     - 0
+     - -278.5 (TNS -10,990)
+     - wirelength 321,201 um against 276,076; the command logic split between two corners
+   * - Routing obstructions in the die margin
+     - 4_cts, 0c49e00
+     - stopped after 69
+     - not converged
+     - -
+     - the margin's tracks were carrying real demand
+   * - Routing obstructions in the die margin
+     - 3_place, read-back chain
+     - 20
+     - 0
+     - -98.4 (TNS -1,053)
+     - detours went over the banks instead; -31.1 without them
+
+The change
+----------
+
+``dacl_slice`` now forms the fetched word as a chain of partial ORs, one lane at a time in the order of the banks'
+heights in the floorplan (west bank of a level, then the east bank beside it: lanes 0, 3, 1, 4, 2 at five lanes). Each
+partial carries ``(* keep *)``, so synthesis cannot fold the chain back into a tree, and one 230-bit partial crosses
+each level boundary. The function checks pass on it: ``signoff run --only lock,design,bench,coverage,mutants`` on the
+slice passed its five checks, with the two surviving mutants that the README lists for the slice (18, an
+``inject_enable_b`` inversion, and 92, ``rsp_row`` loading while no response is valid).
+
+Synthesis gave 15,497 cells (14,549 before) and 2,495.3 um2 of standard cells (2,442.6), since synthesis may no longer
+merge the lanes' terms into wider AND-OR cells across the kept partials. At 48% the floorplan rederived a core of 91.962
+x 141.210 um (91.638 x 140.400), with a column of 25.434 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Extra iterations
+     - M3 / M5 / total usage
+     - Wirelength (um)
+     - WNS (ps)
+   * - 3_place, 0c49e00
+     - 15
+     - 57.2% / 32.1% / 36.4%
+     - 276,076
+     - -93.6
+   * - 3_place, read-back chain
+     - 10
+     - 52.6% / 28.5% / 32.4%
+     - 249,229
+     - -31.1 (one endpoint)
+
+Placed, no net of the new database uses the die margin on M3 (no guide in the bin at x = 0). The stages then ran
+unchanged through global routing (``make build/phys/dacl_slice/5_grt.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - 4_cts
+     - setup WNS -19.8 ps at SS on one path from ``rst_core_n`` through a hold delay cell, hold WNS +5.97 ps at FF
+   * - 5_grt
+     - 11 extra iterations, no overflow (M3 54.3%, M5 29.8%, total 34.0%); the repairs legalized every buffer;
+       setup WNS +0.63 ps, TNS 0; hold WNS +6.05 ps; design area 10,897 um2 in 154 s
