@@ -67,7 +67,10 @@ set site_width 0.054
 set row_height 0.27
 set west_count [expr {($bank_count + 1) / 2}]
 set east_count [expr {$bank_count - $west_count}]
-set stack_height [expr {$west_count * $bank_height}]
+# Stacked banks stand one row apart (slice_macros.tcl): the first read pin of a west bank lies 0.048 um above its
+# foot, inside M4 spacing of the bank below, and abutted banks left that pin unroutable.
+set bank_gap 0.27
+set stack_height [expr {$west_count * $bank_height + ($west_count - 1) * $bank_gap}]
 set free_area [expr {$cell_area / $utilization}]
 set bank_area [expr {$bank_count * $bank_width * $bank_height}]
 set column_width [expr {$site_width * round($lane_share * $free_area / $stack_height / $site_width)}]

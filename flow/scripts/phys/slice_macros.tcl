@@ -27,6 +27,9 @@ if {$bank_count < 3 || $bank_count > 5} {
   utl::error FLW 3 "Expected 3 to 5 rule banks, found $bank_count."
 }
 
+# One row between stacked banks, as slice_floorplan.tcl allows for: a bank's first read pin lies 0.048 um above its
+# foot, and abutted to the bank below it broke M4 spacing against that bank's obstruction.
+set bank_gap 0.27
 set west_count [expr {($bank_count + 1) / 2}]
 set banks {}
 foreach lane [lsort -integer [dict keys $lanes]] {
@@ -39,7 +42,7 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set x [expr {$side eq "west" ? $core_left : $core_right - $width}]
-  set y [expr {$core_bottom + $level * $height}]
+  set y [expr {$core_bottom + $level * ($height + $bank_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   lappend banks $inst
 }
