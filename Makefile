@@ -223,7 +223,8 @@ ci-phys:
 	signoff run signoff/dacl_slice.toml --early $(SLICE_PHYS)/3_place.odb --out build/ci/slice_early
 	$(MAKE) phys-slice-views
 	$(MAKE) synth-top
-	signoff run signoff/pewsey_dacl.toml --early $(TOP_NETLIST) --out build/ci/top_early
+	signoff run signoff/pewsey_dacl.toml --early $(TOP_NETLIST) --out build/ci/top_early \
+		-D slice_views=$(SLICE_VIEWS)/dacl_slice
 include flow/checks.mk
 
 # Whole sign-off of both levels from a clean checkout, slice first, then the project's own checks

@@ -37,10 +37,20 @@ $(TOP_PHYS)/%: export PHYS_VIEW_SDC = constraints/pewsey_dacl.func.sdc
 # Each slice adds its own insertion delay under its clock pin, as measured on the routed slice
 $(TOP_PHYS)/%: export PHYS_BLOCK_LATENCY = dacl_slice=$(SLICE_PHYS)/reports/clock_latency_6_final_clk_core.txt
 
+# From the clock tree on, the top times each slice by the routed slice's views, one corner a session each. Its
+# placement read the placed views, which CI can build without routing the slice; both abstracts block the slice's
+# whole core on M1 to M6. The setting is private, so a placement built on the way takes the placed views.
+TOP_ROUTED_STAGES = $(addprefix $(TOP_PHYS)/,4_1_cts.odb 4_cts.odb 5_grt.odb 5_route.odb 6_final.odb 6_final.def \
+	6_final.v 6_final_ss.spef 6_final_tt.spef 6_final_ff.spef reports/6_final_ss.rpt reports/6_final_ff.rpt \
+	reports/clock_6_final_ss.rpt 6_final.lef 6_final_slow.lib 6_final_typ.lib 6_final_fast.lib)
+SLICE_ROUTED_VIEWS = $(SLICE_PHYS)/6_final_slow.lib $(SLICE_PHYS)/6_final_fast.lib
+$(TOP_ROUTED_STAGES): private export PHYS_MACRO_LIBS = $(PHYS_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
+	$(PHYS_PLATFORM)/lib/NLDM/fakeram_256x64.lib ss=$(SLICE_PHYS)/6_final_slow.lib ff=$(SLICE_PHYS)/6_final_fast.lib
+
 # Clock tree and repair on it
 # The top has a placed trunk and branches to the slices, balanced against the slices' own latency
 $(TOP_PHYS)/4_1_cts.odb: $(PHYS_SCRIPTS)/top_cts.tcl $(PHYS_SCRIPTS)/clock_macros.tcl $(TOP_PHYS)/3_place.odb \
-		$(SLICE_PHYS)/reports/clock_6_final_ss.rpt
+		$(SLICE_PHYS)/reports/clock_6_final_ss.rpt $(SLICE_ROUTED_VIEWS)
 	$(call route_stage,$(PHYS_OPENROAD),4_1_cts)
 
 build/phys/%/4_1_cts.odb: $(PHYS_SCRIPTS)/cts.tcl $(PHYS_SCRIPTS)/clock_macros.tcl build/phys/%/3_place.odb

@@ -6,6 +6,9 @@ design = "design.json"
 platform = "build/platform/asap7"
 build = "build/phys/pewsey_dacl"
 slice = "build/phys/dacl_slice"
+# The routed slice's abstract and views. CI's early run, which has only the placed slice, passes
+# -D slice_views=build/phys/dacl_slice/dacl_slice for the placed ones.
+slice_views = "build/phys/dacl_slice/6_final"
 
 [files]
 synth = "build/synth/results/asap7/pewsey_dacl/base/1_2_yosys.v"
@@ -37,9 +40,9 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "dacl_slice"
-lef = "$slice/dacl_slice.lef"
+lef = "${slice_views}.lef"
 gds = "$slice/6_final.gds"
-lib = { slow = "$slice/dacl_slice_slow.lib", typical = "$slice/dacl_slice_typ.lib", fast = "$slice/dacl_slice_fast.lib" }
+lib = { slow = "${slice_views}_slow.lib", typical = "${slice_views}_typ.lib", fast = "${slice_views}_fast.lib" }
 
 [power]
 macro_mw.fakeram_256x128 = 2.2
