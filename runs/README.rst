@@ -6,6 +6,11 @@ ideal clocks and placement-estimated parasitics. Overflow is the global router's
 overflow where no router ran. Area is the standard-cell area, or the design area where noted. A dash means the run
 did not reach that figure.
 
+The pictures are drawn by flow/scripts/phys/image.py from each level's placed DEF (``make
+build/phys/LEVEL/3_place.png``): dacl_slice_placed.png from the slice with banks one row apart (1278003) and
+pewsey_dacl_placed.png from the top placed with that slice's views (02968d1). dacl_slice_five_lanes.png is the five-lane
+slice as first placed (commit db78022), of dacl_slice_five_lanes.rst.
+
 .. list-table::
    :header-rows: 1
 
@@ -96,6 +101,46 @@ did not reach that figure.
      - -
      - -
      - 0 (global route)
-     - 18,069 after the first pass, 3,372 after the seventh
+     - 18,069 after the first pass, 1,810 after the twelfth (stopped)
      - -
-     - this table; the run record follows with the routed result
+     - dacl_slice_route.rst
+   * - Density 0.55, 30 ps minimum input delay (withdrawn)
+     - slice
+     - global routing, repair stopped (DPL-0036)
+     - +3.05 (after the tree)
+     - 0
+     - +6.01
+     - 0
+     - -
+     - -
+     - dacl_slice_route.rst
+   * - Read-back chain
+     - slice
+     - detailed routing, stopped at 3 after 45 iterations
+     - +0.63 (global route)
+     - 0
+     - +6.05
+     - 0
+     - 3 (router)
+     - 10,897 (design)
+     - dacl_slice_readback_chain.rst
+   * - Banks one row apart
+     - slice
+     - detailed routing, 7 after 24 iterations, unfinished
+     - +2.73 (global route)
+     - 0
+     - +5.86
+     - 0
+     - 7 (router)
+     - 10,880 (design)
+     - dacl_slice_readback_chain.rst
+   * - First clock tree of the top, estimated slice views
+     - top
+     - global routing
+     - -128.8
+     - -3,022
+     - -27.3
+     - 0
+     - -
+     - -
+     - pewsey_dacl_clock_trial.rst

@@ -144,3 +144,41 @@ unchanged through global routing (``make build/phys/dacl_slice/5_grt.odb``):
    * - 5_grt
      - 11 extra iterations, no overflow (M3 54.3%, M5 29.8%, total 34.0%); the repairs legalized every buffer;
        setup WNS +0.63 ps, TNS 0; hold WNS +6.05 ps; design area 10,897 um2 in 154 s
+
+Detailed routing
+----------------
+
+The first detailed route of this slice (``make route-slice``, 8 threads) came down from 12,014 violations after the
+first pass to 3 by its 33rd iteration, and was still at 3 at the 45th, when it was stopped. The list after the 20th
+iteration held three kinds: M4 spacing between the first read pin of a bank and the bank abutted below it, at each
+of the three seams of the stacks (for example ``g_lane[1].u_lane.read_data[0]`` against the lane 0 bank at x = 35.37
+um, y = 48.96 um); M3 spacing and shorts against the supply vias between M2 rails and M5 straps in the lane 1 band
+(x = 45.7 and 51.1 um, y = 64 to 74 um); and one M4 spacing at the east stack's seam. A bank's read pins start 0.048
+um above its foot, inside the M4 spacing of an abutted bank's obstruction, so no route could clear the seams.
+
+Banks of a stack now stand one row (0.27 um) apart, and the floorplan counts the gaps in the stack's height. The
+slice was rebuilt from the floorplan in ``build/phys/slice_gap`` with the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - 2_floorplan
+     - core 91.854 x 141.210 um, column 25.326 um, north strip 0.270 um, utilization 48.08%
+   * - 4_cts
+     - setup WNS +2.46 ps at SS, hold WNS +6.03 ps at FF
+   * - 5_grt
+     - 11 extra iterations, no overflow (M3 56.4%, M5 29.7%, total 34.2%), setup +2.73 ps, hold +5.86 ps, design
+       area 10,880 um2
+
+Its detailed route (``make route-slice`` in that folder, 8 threads) went from 11,337 violations after the first pass to
+50 at the 13th iteration, 12 at the 16th and 7 at the 21st, and was at 7 after 24 iterations when these figures were
+taken; the run had not finished. The list after the 20th iteration had 8, of which 6 lie at the north-west corner of the
+east stack's upper bank (lane 4, x = 60.7 to 61.0 um, y = 95.9 to 96.9 um), where that bank's read pins run to its top
+edge: shorts of ``read_data[180]`` against the bank's obstruction on M2 and M3, M4 spacing of one net against the bank
+and against VSS, a cut spacing on V4 between two read-data nets, and M3 spacing between ``clk_core`` and
+``read_data[2]``. The other two are M3 spacing against the supply vias at x = 56.7 um.
+
+What follows: cap the router's iterations so that it always writes its database, and clear the last few violations
+with a scripted ECO round on the routed database (rip up the nets in the router's list and route them again).

@@ -9,31 +9,31 @@ SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own Ope
 
 ![Placed top level: four slices along the south edge, session macros and logic in the north band](runs/pewsey_dacl_placed.png)
 
-**Status: not signed off.** Both levels are placed at full size and meet the placed-timing target. Clock tree,
-routing, GDS and the whole sign-off run are in progress and are listed below as open. The RTL has not changed since
-commit dad7e5c, and every figure below comes from runs of that RTL on commits dad7e5c to c4e359b, as the Run column
-says. Commit 24d5367 then spread the slice's placement (density 0.55) and tried a 30 ps minimum input delay on the
-command inputs, which signoff's sdc check refuses, so it is back at 0 ps. The slice with 30 ps was rebuilt
-through the clock tree (setup +3.05 ps, hold +6.01 ps, 803 hold buffers) and global routing (no overflow), and
-stopped in the repair after global routing (runs/dacl_slice_route.rst). The placed figures below are from the earlier runs. signoff/pending lists every item
-that the whole sign-off run fails today, with its cause.
+**Status: not signed off.** Both levels are placed at full size. The slice now reaches detailed routing: after the
+read-back word became a chain up the lane column (commit ffbfe79) and stacked banks stood one row apart (1278003), its
+global routing has no overflow with setup +2.73 ps and hold +5.86 ps, and its detailed route had come down from 11,337
+violations to 7 after 24 iterations when these figures were taken and had not finished, so the slice has no routed
+database, GDS or routed views yet (runs/dacl_slice_readback_chain.rst). The top's clock tree was tried once and needs
+less insertion delay before its port budgets can close (runs/pewsey_dacl_clock_trial.rst). The RTL last changed in
+ffbfe79 (the read-back chain, same function), and the figures below come from runs of commits ffbfe79 to 02968d1, as the
+Run column says. signoff/pending lists every item that the whole sign-off run fails today, with its cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice +25.3 ps, top -6.4 ps, placed with ideal clocks | runs/dacl_slice_five_lanes.rst, runs/pewsey_dacl_place.rst |
-| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better | slice +6.2 ps, top -0.4 ps, placed with ideal clocks | same |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice +2.73 ps at global routing; top -3.64 ps placed with ideal clocks | runs/dacl_slice_readback_chain.rst (1278003); top placement on 02968d1 |
+| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better | slice +5.86 ps at global routing; top 0.0 ps placed with ideal clocks | same |
 | Latency, blocks of up to 16 rules | at most 16 cycles | 16 (idle 10) | bench, all runs |
 | Latency, 64-rule blocks | at most 19 cycles | 19 (idle 13) | bench, all runs |
 | Rate, 16-rule blocks | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Rate, 64-rule blocks | 250 per 1000 cycles | 250 | bench `+test=sustain64` |
 | SLVT share | at most 25% at each level | 0% (LVT and RVT only) | `make checks`, placed |
-| Slice starting utilization | 48% | 48.03% | runs/dacl_slice_five_lanes.rst |
-| Channels between slices | at most 12 um | 8.154 um | runs/pewsey_dacl_place.rst |
-| Top outline | 2:1 | 504.36 x 252.18 um | same |
+| Slice starting utilization | 48% | 48.08% | runs/dacl_slice_readback_chain.rst (1278003) |
+| Channels between slices | at most 12 um | 8.370 um | top floorplan on 02968d1 |
+| Top outline | 2:1 | 506.52 x 253.26 um | same |
 | Macros as placed | 20 to 24 | 24 (20 rule banks, 4 session) | `make check-floorplan` |
-| Cells (estimate) | slice 23,000, top 15,000 | slice 14,108, top 17,719 (logic cells, ORFS) | runs/first_synthesis.rst |
+| Cells (estimate) | slice 23,000, top 15,000 | slice 14,786, top 17,719 (logic cells, ORFS) | synthesis on ffbfe79; runs/first_synthesis.rst for the choice of `LANES` |
 | Withdrawn 256x256 macro | none | none in either synthesized netlist | `make check-withdrawn` |
 | Static IR drop | 3% a rail (slice 1%, top 2%) | not run yet | open |
 | `signoff` at both levels | SIGNOFF PASS | not run whole yet | open |
@@ -45,9 +45,10 @@ above on the rebanked design. doc/integration.rst has the note on the rebank.
 ## What is closed and what is open
 
 Closed, from the runs above: the specification and interface document, the reference model and its cases, the RTL at
-both levels, the testbench with its twelve runs, mutants (slice 29 of 30, top 30 of 30) and coverage (99.6% of lines, 99.0% of branches) on the RTL, the release
-set-up and the withdrawn-shape check, constraints for both modes at both levels, synthesis, and placement of both
-levels within the placed-timing target.
+both levels, the testbench with its twelve runs, mutants (slice 29 of 30, top 30 of 30) and coverage (slice 100% of
+lines and branches, top 99.6% of lines and 99.0% of branches) on the RTL of ffbfe79, in the function checks of `make
+ci`, the release set-up and the withdrawn-shape check, constraints for both modes at both levels, synthesis, placement
+of both levels, and the slice's clock tree and global routing.
 
 Open: clock tree, routing, GDS and hand-off views from a routed database, the whole `signoff` run at both levels
 (timing with extracted parasitics, power, IR drop, DRC and LVS), flat timing on routed data, the scan shift
@@ -59,12 +60,13 @@ simulation on final netlists, and RTL freeze. signoff/pending lists what fails t
 - Four mutants survive, within the bars: an ECC_INJECT enable inverted at one bit position (slice), the slice's
   response fields loading while `rsp_valid` is low, which the top never reads (slice and top), and a one-cycle
   change in the spacing of the two slots of a session write, which the interface leaves free (top).
-- The slice's global router sends nets of its full lane column round over the banks on M5 and M6 (one 55 um net
-  took about 250 um), and the repair after it puts five wire buffers on such a route over a bank, where the placer
-  cannot legalize them (DPL-0036). Most of the slice's 803 hold buffers after the tree
-  sit on scan links between registers of different gated trees.
-- The five-lane slice is congested in its lane column (global placement congestion 1.33), and its first detailed
-  route needed many passes.
+- The slice's detailed route leaves its last violations at the north-west corner of the east stack's upper bank
+  (lane 4), whose read pins run to the bank's top edge, and next to the supply vias in the column; it has not yet
+  finished with none. Its stage has no cap on iterations and no ECO round for the last few violations yet.
+- The top's clock reaches the slices about 300 ps after the root, so the register tap carries 23 delay buffers, and
+  port paths pay the derates on about 870 ps of latency. Its repairs, with both corners in one session, also see a
+  reference register about 100 ps off the mean at FF (runs/pewsey_dacl_clock_trial.rst).
+- Most of the slice's hold buffers after the tree sit on scan links between registers of different gated trees.
 
 ## Using it
 
