@@ -63,7 +63,7 @@ build/phys/%/4_cts.odb: $(PHYS_SCRIPTS)/post_cts.tcl build/phys/%/4_1_cts.odb
 build/phys/%/5_grt.odb: $(PHYS_SCRIPTS)/global_route.tcl build/phys/%/4_cts.odb
 	$(call route_stage,$(PHYS_OPENROAD),5_grt)
 
-build/phys/%/5_route.odb: $(PHYS_SCRIPTS)/detail_route.tcl build/phys/%/5_grt.odb
+build/phys/%/5_route.odb: $(PHYS_SCRIPTS)/detail_route.tcl $(PHYS_SCRIPTS)/route_check.tcl build/phys/%/5_grt.odb
 	$(call route_stage,$(ROUTE_OPENROAD),5_route)
 
 # Fill and the final database, written before any extraction
@@ -143,3 +143,19 @@ handoff-slice: $(addprefix $(HANDOFF)/dacl_slice/dacl_slice,$(HANDOFF_VIEWS))
 handoff-top: $(addprefix $(HANDOFF)/pewsey_dacl/pewsey_dacl,$(HANDOFF_VIEWS))
 
 handoff: handoff-slice handoff-top
+
+# The route check must fail on a routed slice whose final DRC category holds one violation
+.PHONY: check-route-bad
+check-route-bad: $(SLICE_PHYS)/5_route.odb
+	rm -rf build/phys/bad_route
+	mkdir -p build/phys/bad_route/reports
+	ROUTE_DB=$< BAD_DIR=build/phys/bad_route $(PHYS_OPENROAD) tests/cases/route_bad_marker.tcl
+	: > build/phys/bad_route/reports/5_route_drc.rpt
+	! PHYS_PLATFORM=$(PHYS_PLATFORM) PHYS_VT="LVT RVT" PHYS_RESULTS=build/phys/bad_route PHYS_DESIGN=dacl_slice \
+		PHYS_NETLIST=$(SLICE_PHYS_NETLIST) PHYS_SDC=constraints/dacl_slice.func.sdc \
+		PHYS_MACRO_LEFS=$(PHYS_PLATFORM)/lef/fakeram7_64x256.lef \
+		PHYS_MACRO_LIBS=$(PHYS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib PHYS_SIGNAL_LAYERS=M2-M6 \
+		PHYS_ROUTE_CHECK_DB=5_route_failed.odb $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/route_check.tcl \
+		> build/phys/bad_route/check.log 2>&1
+	tail -2 build/phys/bad_route/check.log
+	grep -q "FLW-0042" build/phys/bad_route/check.log

@@ -5,9 +5,13 @@ load_stage 5_route.odb ss
 
 # Fill every free site of the rows. Decap cells are left out, because placed after routing their M1 can break
 # spacing to the signal wires.
+# The placer fills each gap with cells of its neighbours' threshold voltage (DPL-0050 without them), so every
+# flavour's fillers are offered.
 set fill {}
-foreach name $::env(ROUTE_FILL) {
-  lappend fill ${name}[string index [lindex $::env(PHYS_VT) 0] 0]
+foreach vt $::env(PHYS_VT) {
+  foreach name $::env(ROUTE_FILL) {
+    lappend fill ${name}[string index $vt 0]
+  }
 }
 filler_placement $fill
 check_placement -verbose
