@@ -126,13 +126,13 @@ slice as first placed (commit db78022), of dacl_slice_five_lanes.rst.
      - dacl_slice_readback_chain.rst
    * - Banks one row apart
      - slice
-     - detailed routing, 7 after 24 iterations, unfinished
-     - +2.73 (global route)
+     - GDS and the first whole signoff run
+     - -33.8 (signoff, extracted)
+     - -416
+     - +0.4
      - 0
-     - +5.86
-     - 0
-     - 7 (router)
-     - 10,880 (design)
+     - 0 (router); signoff drc passes
+     - 3,064.2 (signoff)
      - dacl_slice_readback_chain.rst
    * - First clock tree of the top, estimated slice views
      - top

@@ -182,3 +182,59 @@ and against VSS, a cut spacing on V4 between two read-data nets, and M3 spacing 
 
 What follows: cap the router's iterations so that it always writes its database, and clear the last few violations
 with a scripted ECO round on the routed database (rip up the nets in the router's list and route them again).
+
+The route then finished clean: the router's final pass, the 36th, left no violation (2 hours 4 minutes of wall time
+on 8 threads; 8 hours 17 minutes of CPU). The stage still stopped, on "Router violations: 175", because its check
+added up every marker category in the database, and the router keeps one for each report written during its
+iterations ("DRC - iter 10" held 175, "DRC - iter 20" 8, "DRC - iter 30" 2, "DRC" 0). The check is now
+``flow/scripts/phys/route_check.tcl``, which counts only the final category and the final report. It was run on the
+database that the router had left (``PHYS_ROUTE_CHECK_DB=5_route_failed.odb``) and passed: 0 router violations,
+0 antenna violations, design area 10,880 um2. ``make check-route-bad`` shows it failing (FLW-0042) on a copy of the
+routed slice with one violation added to the final category.
+
+The finishing stage then stopped at the fill (``DPL-0050 No fillers found for RVTN``): it offered only the LVT
+fillers. It now offers both flavours, and placed 63,607 fillers. Final timing on the extracted parasitics, one
+corner a session (``make route-slice`` in ``build/phys/slice_gap``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figure
+   * - SS
+     - setup WNS -33.85 ps, TNS -415.96 ps; max slew up to 382 ps against the 320 ps limit on 22 pins
+   * - FF
+     - hold WNS +0.42 ps, setup WNS +184.60 ps
+   * - Clock at SS
+     - registers 251.4 / 282.9 / 312.6 ps (min / mean / max), banks 17.3 to 51.8 ps ahead of the mean
+
+The worst setup path runs from ``key_rule[76]`` through the lane 1 compare to its match register, whose D input
+carries an HB4xp67 of 105 ps that hold repair put there, after the key's fan-out (output slews of 110 to 163 ps). The
+routed picture (``runs/dacl_slice_routed.png``, cells, fill and straps from ``6_final.def`` by
+``flow/scripts/phys/image.py``; the wires are not drawn) shows the column and the corner above the east stack filled.
+What follows: a scripted ECO round on the routed database (setup repair that may swap that delay cell, slew repair,
+incremental routing), then the whole signoff run.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/dacl_slice.toml -D build=build/phys/slice_gap --out build/signoff/dacl_slice -j 8`` on the
+routed slice (the stage scripts of commit 3004b9c), about 12 minutes:
+
+::
+
+    SIGNOFF FAIL dacl_slice (not signed off): 7 passed; failed: gatesim, equiv, structure, crossings, placement,
+      macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions;
+      open: rtl, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, goals
+    fail setup/func/SS: -0.033846 ns (at least 0), key_rule[76]$_DFF_P_/QN to g_lane[1].u_lane.match$_DFF_P_/D;
+      38 of 8466 endpoints miss, by 0.416 ns in all
+    fail slew/func/SS: 22 pins over; worst place3507/A 0.3823 ns (at most 0.32)
+    fail slew/func/TT: 86.532 ps (at most 60), g_lane[1].u_lane.match$_DFF_P_/CLK; 1 of 3562 pins over
+    fail registers: 5 of 3558 registers' next states differ from the RTL: rsp_lane[2], seen_lane[1], seen_lane[2],
+      rsp_lane[0], rsp_lane[1]
+    error macros: 85 of 1325 macro inputs are undecided, with differences elsewhere
+
+Each of the 18 failed checks failed only on its pending row ("nothing fails under the pending row ...: remove the
+row"), since the rows were written before the slice was routed; those rows are now taken out of signoff/pending. The
+run's figures include 15,492 synthesized cells, 3,064.2 um2 of cell area, 227,290 um of wire and 30.1 mW. The slack,
+slew, clock-slew, RTL-check and record items stay open, with their figures, in signoff/pending.

@@ -7,23 +7,26 @@ the action of the first match to the policer as a 32-bit result. The top level `
 lookup, descriptors, admission and merge, over four copies of the hardened rule slice `dacl_slice`. It is written in
 SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own OpenROAD stages from the floorplan on.
 
-![Placed top level: four slices along the south edge, session macros and logic in the north band](runs/pewsey_dacl_placed.png)
+![Routed slice: three rule banks on the west edge, two on the east, the lanes in the column between them and the command logic above the east stack; cells, fill and straps are drawn, wires are not](runs/dacl_slice_routed.png)
 
-**Status: not signed off.** Both levels are placed at full size. The slice now reaches detailed routing: after the
-read-back word became a chain up the lane column (commit ffbfe79) and stacked banks stood one row apart (1278003), its
-global routing has no overflow with setup +2.73 ps and hold +5.86 ps, and its detailed route had come down from 11,337
-violations to 7 after 24 iterations when these figures were taken and had not finished, so the slice has no routed
-database, GDS or routed views yet (runs/dacl_slice_readback_chain.rst). The top's clock tree was tried once and needs
-less insertion delay before its port budgets can close (runs/pewsey_dacl_clock_trial.rst). The RTL last changed in
-ffbfe79 (the read-back chain, same function), and the figures below come from runs of commits ffbfe79 to 02968d1, as the
-Run column says. signoff/pending lists every item that the whole sign-off run fails today, with its cause.
+**Status: not signed off.** The slice is routed to GDS for the first time (commit 3004b9c): after the read-back word
+became a chain up the lane column (ffbfe79) and stacked banks stood one row apart (1278003), its detailed route finished
+with no violation. In the first whole `signoff run` on it, 25 of the 34 checks pass (18 of them once their pending rows,
+written before the slice was routed, are taken out, as signoff's own lines ask), DRC, LVS, IR drop, power, antenna,
+equivalence, gate-level simulation, crossings, placement and routing among them; 4 are not applicable. It fails on setup
+(-33.8 ps at SS, 38 endpoints), on data slew (22 pins over 320 ps at SS) and on one clock pin's slew at TT, and its RTL
+check finds 5 registers whose next states differ from the RTL; each is a row in signoff/pending
+(runs/dacl_slice_readback_chain.rst). The top is placed; its clock tree was tried once and needs less insertion delay
+before its port budgets can close (runs/pewsey_dacl_clock_trial.rst), so it has no routed database yet. The RTL last
+changed in ffbfe79 (the read-back chain, same function). The figures below come from runs of commits ffbfe79 to 3004b9c,
+as the Run column says.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice +2.73 ps at global routing; top -3.64 ps placed with ideal clocks | runs/dacl_slice_readback_chain.rst (1278003); top placement on 02968d1 |
-| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better | slice +5.86 ps at global routing; top 0.0 ps placed with ideal clocks | same |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice -33.8 ps routed (signoff, extracted); top -3.64 ps placed with ideal clocks | runs/dacl_slice_readback_chain.rst (3004b9c); top placement on 02968d1 |
+| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better | slice +0.4 ps routed (signoff, extracted); top 0.0 ps placed with ideal clocks | same |
 | Latency, blocks of up to 16 rules | at most 16 cycles | 16 (idle 10) | bench, all runs |
 | Latency, 64-rule blocks | at most 19 cycles | 19 (idle 13) | bench, all runs |
 | Rate, 16-rule blocks | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
@@ -35,8 +38,8 @@ Run column says. signoff/pending lists every item that the whole sign-off run fa
 | Macros as placed | 20 to 24 | 24 (20 rule banks, 4 session) | `make check-floorplan` |
 | Cells (estimate) | slice 23,000, top 15,000 | slice 14,786, top 17,719 (logic cells, ORFS) | synthesis on ffbfe79; runs/first_synthesis.rst for the choice of `LANES` |
 | Withdrawn 256x256 macro | none | none in either synthesized netlist | `make check-withdrawn` |
-| Static IR drop | 3% a rail (slice 1%, top 2%) | not run yet | open |
-| `signoff` at both levels | SIGNOFF PASS | not run whole yet | open |
+| Static IR drop | 3% a rail (slice 1%, top 2%) | slice within its share (signoff `ir` passes); top not run | signoff on 3004b9c |
+| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF FAIL (setup, slew, clock slew, RTL check open); top not run whole | signoff on 3004b9c |
 
 With 5 lanes (set by the nearest-size rule, runs/first_synthesis.rst) each session table sits on two
 `fakeram_256x128` macros. The rebank keeps the session stage at one cycle, and the bench measured the latency bounds
@@ -48,11 +51,11 @@ Closed, from the runs above: the specification and interface document, the refer
 both levels, the testbench with its twelve runs, mutants (slice 29 of 30, top 30 of 30) and coverage (slice 100% of
 lines and branches, top 99.6% of lines and 99.0% of branches) on the RTL of ffbfe79, in the function checks of `make
 ci`, the release set-up and the withdrawn-shape check, constraints for both modes at both levels, synthesis, placement
-of both levels, and the slice's clock tree and global routing.
+of both levels, and the slice's clock tree, routing and GDS, with the checks that its first whole signoff run passes.
 
-Open: clock tree, routing, GDS and hand-off views from a routed database, the whole `signoff` run at both levels
-(timing with extracted parasitics, power, IR drop, DRC and LVS), flat timing on routed data, the scan shift
-simulation on final netlists, and RTL freeze. signoff/pending lists what fails today. Known weaknesses:
+Open: the slice's setup, slew and RTL-check items and its hand-off views from the routed database; the top's clock
+tree, routing and GDS and its whole `signoff` run; flat timing on routed data, the scan shift simulation on final
+netlists, and RTL freeze. signoff/pending lists what fails today. Known weaknesses:
 
 - The top's own placed timing, which reads each slice through its placed Liberty view, did not show the
   slice-to-merge path that flat timing found at -162 ps (runs/flat_timing_response_stage.rst). The cause is not
@@ -60,9 +63,10 @@ simulation on final netlists, and RTL freeze. signoff/pending lists what fails t
 - Four mutants survive, within the bars: an ECC_INJECT enable inverted at one bit position (slice), the slice's
   response fields loading while `rsp_valid` is low, which the top never reads (slice and top), and a one-cycle
   change in the spacing of the two slots of a session write, which the interface leaves free (top).
-- The slice's detailed route leaves its last violations at the north-west corner of the east stack's upper bank
-  (lane 4), whose read pins run to the bank's top edge, and next to the supply vias in the column; it has not yet
-  finished with none. Its stage has no cap on iterations and no ECO round for the last few violations yet.
+- The slice's routed setup miss (-33.8 ps) runs through a 105 ps delay cell that hold repair put on a match
+  register's D input; the flow has no ECO round on the routed database yet.
+- The slice's RTL check finds 5 registers of the first-match logic whose next states differ from the RTL. Its
+  equivalence check between netlists passes; the difference is not studied yet.
 - The top's clock reaches the slices about 300 ps after the root, so the register tap carries 23 delay buffers, and
   port paths pay the derates on about 870 ps of latency. Its repairs, with both corners in one session, also see a
   reference register about 100 ps off the mean at FF (runs/pewsey_dacl_clock_trial.rst).
