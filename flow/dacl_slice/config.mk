@@ -21,5 +21,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 # The stock full-adder map and the generic ABC pass inside Yosys's synth are skipped, so that the one
 # timing-driven ABC run at 909 ps maps all the logic.
+# State registers keep the RTL's encoding (-nofsm): the FSM pass had recoded the slice's first-event lane
+# register into other bits, and the sign-off check against the RTL found no partner for them.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
