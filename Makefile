@@ -97,23 +97,45 @@ $(SLICE_PHYS)/%: export PHYS_DENSITY = 0.55
 $(SLICE_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M6
 $(SLICE_PHYS)/%: export PHYS_HOLD_MARGIN = 6
 $(SLICE_PHYS)/%: PHYS_IMAGE_STRAPS = M5 M6
+# The repair round on the routed wires is left out for now: its detailed route on the slice stood at one violation
+# for over 20 passes (runs/dacl_slice_reflow.rst).
+$(SLICE_PHYS)/%: export PHYS_ECO = 0
 $(SLICE_PHYS)/%: export PHYS_VIEW_SOURCE = 3_place.odb
 $(SLICE_PHYS)/%: export PHYS_VIEW_SDC = constraints/dacl_slice.views.sdc
 
 # Top settings
+# The top's layout reads the routed slice's abstract and views from its floorplan on. The routed abstract blocks
+# more of the slice's margin than the placed one (to 0.235 um from its east edge against 2.16 um), so a top placed
+# around the placed abstract would have cells under the slice's wires. SLICE_ROUTED names the folder of the
+# routed slice (6_final.lef, 6_final_slow.lib, 6_final_fast.lib and the clock report), by default the slice's own.
+SLICE_ROUTED ?= $(SLICE_PHYS)
+SLICE_ROUTED_VIEWS = $(SLICE_ROUTED)/6_final.lef $(SLICE_ROUTED)/6_final_slow.lib $(SLICE_ROUTED)/6_final_fast.lib
 $(TOP_PHYS)/%: export PHYS_DESIGN = pewsey_dacl
 $(TOP_PHYS)/%: export PHYS_NETLIST = $(TOP_PHYS_NETLIST)
 $(TOP_PHYS)/%: export PHYS_SDC = constraints/pewsey_dacl.func.sdc
 $(TOP_PHYS)/%: export PHYS_MACRO_LEFS = $(PHYS_PLATFORM)/lef/fakeram_256x128.lef \
-	$(PHYS_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/dacl_slice.lef
+	$(PHYS_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_ROUTED)/6_final.lef
 $(TOP_PHYS)/%: export PHYS_MACRO_LIBS = $(PHYS_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
 	$(PHYS_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
-	ss=$(SLICE_VIEWS)/dacl_slice_slow.lib ff=$(SLICE_VIEWS)/dacl_slice_fast.lib
+	ss=$(SLICE_ROUTED)/6_final_slow.lib ff=$(SLICE_ROUTED)/6_final_fast.lib
 $(TOP_PHYS)/%: export PHYS_NORTH_PINS = flow/pins/north.txt
 $(TOP_PHYS)/%: export PHYS_SCAN_CHAINS = clk_core clk_core clk_core clk_core clk_cfg
 $(TOP_PHYS)/%: export PHYS_SCAN_EXCLUDE = *u_core_reset.* *u_cfg_reset.* *u_request_sync.* *u_acknowledge_sync.* \
 	*u_busy_sync.*
 $(TOP_PHYS)/%: export PHYS_DENSITY = 0.65
+# The request pins reach the session macros' addresses through the hash in the same cycle, between a port budget
+# and the macros' setup and hold times of 50 ps, and the repair may use SLVT cells there (a quarter of the cells
+# at most, by the specification). Flops and clock buffers stay LVT, the first flavour named.
+$(TOP_PHYS)/%: export PHYS_VT = LVT RVT SLVT
+# Clock buffers every 100 um on the trunk and the H-tree and at most 50 um apart in the register tree, and each
+# session macro on its stand-in's leaf net
+$(TOP_PHYS)/%: export PHYS_CLOCK_STEP = 100
+$(TOP_PHYS)/%: export PHYS_CTS_BUFFER_DISTANCE = 50
+$(TOP_PHYS)/%: export PHYS_MACRO_CLOCK_AT = leaf
+# No repair round on the routed wires yet, as at the slice
+$(TOP_PHYS)/%: export PHYS_ECO = 0
+# Hold repair leaves the request pins' own nets alone, so that it pads the hash's short paths further on
+$(TOP_PHYS)/%: export PHYS_HOLD_HELD_NETS = req_data* req_valid
 $(TOP_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M7
 $(TOP_PHYS)/%: export PHYS_HOLD_MARGIN = 0
 $(TOP_PHYS)/%: PHYS_IMAGE_STRAPS = M8 M9
@@ -135,7 +157,7 @@ $(SLICE_PHYS)/2_pdn.odb: $(PHYS_SCRIPTS)/slice_pdn.tcl $(SLICE_PHYS)/2_pins.odb
 
 # Top floorplan
 $(TOP_PHYS)/2_floorplan.odb: $(PHYS_SCRIPTS)/top_floorplan.tcl $(PHYS_SCRIPTS)/load.tcl $(TOP_PHYS_NETLIST) \
-		constraints/pewsey_dacl.func.sdc $(SLICE_VIEW_FILES)
+		constraints/pewsey_dacl.func.sdc $(SLICE_ROUTED_VIEWS)
 	$(phys_stage)
 
 $(TOP_PHYS)/2_macros.odb: $(PHYS_SCRIPTS)/top_macros.tcl $(PHYS_SCRIPTS)/hold_reserve.tcl $(TOP_PHYS)/2_floorplan.odb

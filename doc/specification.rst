@@ -212,10 +212,11 @@ its pin, inside that share.
 Clocking
 --------
 
-``clk_core`` enters on the west edge of the top. A trunk runs along the north band to a root at its center, with one
-branch to each slice's clock pin, balanced against each slice's insertion delay. The session macros' clock pins are
-joined to the register tree after the tree is built, so that they are not put on a separate macro tree. ``clk_cfg``
-has its own small tree near the west edge. Clock gates (``dacl_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with SE on
+``clk_core`` enters on the west edge of the top. A trunk runs along the north band to a root at its center. From the
+root an H-tree (a stem, two limbs and four twigs of equal length) reaches the slices' clock pins, and a tap feeds the
+register tree, which is delayed until each slice's registers, behind the slice's own insertion delay, meet the top
+registers' mean latency. The session macros' clock pins are joined to the register tree's leaf nets after the tree is
+built, so that they are not put on a separate macro tree. ``clk_cfg`` has its own small tree near the west edge. Clock gates (``dacl_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with SE on
 ``scan_en``) gate the descriptor and default-action rows, the staging registers and the wide slice stages by stage
 valid.
 

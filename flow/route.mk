@@ -9,9 +9,10 @@ HANDOFF = build/handoff
 
 # Stage outputs stay, so that a run restarts from the stage that changed
 .PRECIOUS: build/phys/%/4_1_cts.odb build/phys/%/4_cts.odb build/phys/%/5_grt.odb build/phys/%/5_route.odb \
-	build/phys/%/6_final.odb build/phys/%/6_final.def build/phys/%/6_final.v build/phys/%/6_final_ss.spef \
-	build/phys/%/6_final_tt.spef build/phys/%/6_final_ff.spef build/phys/%/6_final.gds build/phys/%/klayout.lyt \
-	build/phys/%/6_final.lef build/phys/%/6_final_slow.lib build/phys/%/6_final_typ.lib build/phys/%/6_final_fast.lib
+	build/phys/%/5_route.spef build/phys/%/5_eco.odb build/phys/%/6_final.odb build/phys/%/6_final.def \
+	build/phys/%/6_final.v build/phys/%/6_final_ss.spef build/phys/%/6_final_tt.spef build/phys/%/6_final_ff.spef \
+	build/phys/%/6_final.gds build/phys/%/klayout.lyt build/phys/%/6_final.lef build/phys/%/6_final_slow.lib \
+	build/phys/%/6_final_typ.lib build/phys/%/6_final_fast.lib
 
 # Runs a stage script, its log named by the second argument
 define route_stage
@@ -31,43 +32,43 @@ route-top: $(TOP_PHYS)/6_final.gds $(TOP_PHYS)/reports/6_final_ss.rpt $(TOP_PHYS
 build/phys/%: export ROUTE_FILL = FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_
 build/phys/%: export ROUTE_GDS = $(foreach vt,$(PHYS_VT),$(PHYS_PLATFORM)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 $(TOP_PHYS)/%: export ROUTE_GDS = $(foreach vt,$(PHYS_VT),$(PHYS_PLATFORM)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) \
-	$(SLICE_PHYS)/6_final.gds
+	$(SLICE_ROUTED)/6_final.gds
 # The top has no SDC of its own for views, and its functional one puts a driving cell on the clocks
 $(TOP_PHYS)/%: export PHYS_VIEW_SDC = constraints/pewsey_dacl.func.sdc
 # Each slice adds its own insertion delay under its clock pin, as measured on the routed slice
-$(TOP_PHYS)/%: export PHYS_BLOCK_LATENCY = dacl_slice=$(SLICE_PHYS)/reports/clock_latency_6_final_clk_core.txt
-
-# From the clock tree on, the top times each slice by the routed slice's views, one corner a session each. Its
-# placement read the placed views, which CI can build without routing the slice; both abstracts block the slice's
-# whole core on M1 to M6. The setting is private, so a placement built on the way takes the placed views.
-TOP_ROUTED_STAGES = $(addprefix $(TOP_PHYS)/,4_1_cts.odb 4_cts.odb 5_grt.odb 5_route.odb 6_final.odb 6_final.def \
-	6_final.v 6_final_ss.spef 6_final_tt.spef 6_final_ff.spef reports/6_final_ss.rpt reports/6_final_ff.rpt \
-	reports/clock_6_final_ss.rpt 6_final.lef 6_final_slow.lib 6_final_typ.lib 6_final_fast.lib)
-SLICE_ROUTED_VIEWS = $(SLICE_PHYS)/6_final_slow.lib $(SLICE_PHYS)/6_final_fast.lib
-$(TOP_ROUTED_STAGES): private export PHYS_MACRO_LIBS = $(PHYS_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
-	$(PHYS_PLATFORM)/lib/NLDM/fakeram_256x64.lib ss=$(SLICE_PHYS)/6_final_slow.lib ff=$(SLICE_PHYS)/6_final_fast.lib
+$(TOP_PHYS)/%: export PHYS_BLOCK_LATENCY = dacl_slice=$(SLICE_ROUTED)/reports/clock_latency_6_final_clk_core.txt
 
 # Clock tree and repair on it
 # The top has a placed trunk and branches to the slices, balanced against the slices' own latency
 $(TOP_PHYS)/4_1_cts.odb: $(PHYS_SCRIPTS)/top_cts.tcl $(PHYS_SCRIPTS)/clock_macros.tcl $(TOP_PHYS)/3_place.odb \
-		$(SLICE_PHYS)/reports/clock_6_final_ss.rpt $(SLICE_ROUTED_VIEWS)
+		$(SLICE_ROUTED)/reports/clock_6_final_ss.rpt
 	$(call route_stage,$(PHYS_OPENROAD),4_1_cts)
 
 build/phys/%/4_1_cts.odb: $(PHYS_SCRIPTS)/cts.tcl $(PHYS_SCRIPTS)/clock_macros.tcl build/phys/%/3_place.odb
 	$(call route_stage,$(PHYS_OPENROAD),4_1_cts)
 
-build/phys/%/4_cts.odb: $(PHYS_SCRIPTS)/post_cts.tcl build/phys/%/4_1_cts.odb
+build/phys/%/4_cts.odb: $(PHYS_SCRIPTS)/post_cts.tcl $(PHYS_SCRIPTS)/hold_repair.tcl build/phys/%/4_1_cts.odb
 	$(call route_stage,$(PHYS_OPENROAD),4_cts)
 
 # Routing
-build/phys/%/5_grt.odb: $(PHYS_SCRIPTS)/global_route.tcl build/phys/%/4_cts.odb
+build/phys/%/5_grt.odb: $(PHYS_SCRIPTS)/global_route.tcl $(PHYS_SCRIPTS)/hold_repair.tcl build/phys/%/4_cts.odb
 	$(call route_stage,$(PHYS_OPENROAD),5_grt)
 
 build/phys/%/5_route.odb: $(PHYS_SCRIPTS)/detail_route.tcl $(PHYS_SCRIPTS)/route_check.tcl build/phys/%/5_grt.odb
 	$(call route_stage,$(ROUTE_OPENROAD),5_route)
 
+# Repair on the routed wires, and a detailed route of what it changed. The routed wires are extracted first, in a
+# session of their own.
+build/phys/%/5_route.spef: $(PHYS_SCRIPTS)/extract.tcl build/phys/%/5_route.odb
+	PHYS_EXTRACT_STAGE=5_route $(PHYS_OPENROAD) $< 2>&1 | tee build/phys/$*/logs/5_extract.log; \
+		exit $${PIPESTATUS[0]}
+
+build/phys/%/5_eco.odb: $(PHYS_SCRIPTS)/eco.tcl $(PHYS_SCRIPTS)/hold_repair.tcl $(PHYS_SCRIPTS)/route_check.tcl \
+		build/phys/%/5_route.odb build/phys/%/5_route.spef
+	$(call route_stage,$(ROUTE_OPENROAD),5_eco)
+
 # Fill and the final database, written before any extraction
-build/phys/%/6_final.odb build/phys/%/6_final.def &: $(PHYS_SCRIPTS)/finish.tcl build/phys/%/5_route.odb
+build/phys/%/6_final.odb build/phys/%/6_final.def &: $(PHYS_SCRIPTS)/finish.tcl build/phys/%/5_eco.odb
 	$(call route_stage,$(PHYS_OPENROAD),6_final)
 
 # Netlist and parasitics
@@ -101,11 +102,17 @@ clock-report-top: $(TOP_PHYS)/reports/clock_4_cts_ss.rpt
 # Stream
 # The technology file names its LEFs relative to the DEF's folder. Streamed from anywhere else, the GDS would lose
 # its vias with a warning only, so the file is made for the folder of the DEF.
+# KLayout also reads every LEF in the DEF's folder unless told not to, and the slice's folder holds both of its
+# abstracts (placed and routed), which stopped the stream on a duplicate MACRO.
 build/phys/%/klayout.lyt: $(PHYS_PLATFORM)/KLayout/asap7.lyt
 	$(PHYS_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(PHYS_LEFS) $(PHYS_MACRO_LEFS) --reference-dir $(@D)
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $@
+	grep -q '<read-lef-with-def>false</read-lef-with-def>' $@
 
-# The fakeram macros have no layout, so their cells stay empty in the stream
+# The fakeram macros have no layout, so their cells stay empty in the stream. The top's stream merges the routed
+# slice's.
+$(TOP_PHYS)/6_final.gds: $(SLICE_ROUTED)/6_final.gds
 build/phys/%/6_final.gds: build/phys/%/6_final.def build/phys/%/klayout.lyt
 	@mkdir -p $(@D)/logs
 	GDS_ALLOW_EMPTY='fakeram.*' $(ROUTE_TIME) $(ROUTE_KLAYOUT) -zz -rd design_name=$(PHYS_DESIGN) -rd in_def=$< \

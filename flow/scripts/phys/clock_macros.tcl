@@ -58,10 +58,61 @@ proc stand_in_macro_clocks {insts} {
   return $stand_ins
 }
 
+# The tree builder can cluster a register far from a stand-in flop, and the leaf then stands at the stand-in. Once
+# the stand-in is gone, the leaf moves to the mean place of its remaining registers (its dummy loads aside), which
+# the detailed placement after the tree makes legal. On the first routed slice one register hung 87 um from its
+# leaf so, and its clock pin's slew was 86.5 ps at TT against a limit of 60.
+proc move_leaf_to_sinks {leaf leaf_net} {
+  set xs {}
+  set ys {}
+  foreach sink [$leaf_net getITerms] {
+    set inst [$sink getInst]
+    if {$inst eq $leaf || [$sink isOutputSignal] || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    lassign [$sink getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return
+  }
+  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  lassign [$leaf getLocation] old_x old_y
+  $leaf setLocation $x $y
+  foreach sink [$leaf_net getITerms] {
+    set inst [$sink getInst]
+    if {[string match clkload* [$inst getName]]} {
+      $inst setLocation $x $y
+    }
+  }
+  utl::report [format "%s moved %.1f um to its %d remaining registers" [$leaf getName] \
+    [expr {hypot($x - $old_x, $y - $old_y) / 1000.0}] [llength $xs]]
+}
+
 # Each macro gets a buffer of the same cell as the leaf that clocked its stand-in, in the leaf's place. Its input is
 # tapped from the leaf's own input net or a net further up the tree, whichever brings the macro nearest the
 # registers' mean latency. The leaf's net so carries no macro pin, and the tapped net is not stretched to the macro.
+#
+# A level can instead join each macro's clock pin to its stand-in's leaf net (PHYS_MACRO_CLOCK_AT = leaf), where
+# the leaves stand beside the pins while the nets above them run far: the macro is then clocked like the leaf's
+# registers at every corner. A tap further up, on a long net, gave a latency made mostly of wire, which is slower
+# against the registers' at the fast corner than at the slow one, where the tap is chosen: in the top's first tree
+# with an H-tree to the slices, a session macro stood balanced at SS and 124 ps after the reference register at FF.
 proc hang_macro_clocks {stand_ins} {
+  if {[info exists ::env(PHYS_MACRO_CLOCK_AT)] && $::env(PHYS_MACRO_CLOCK_AT) eq "leaf"} {
+    foreach entry $stand_ins {
+      lassign $entry iterm stand_in
+      set leaf_net [[$stand_in findITerm CLK] getNet]
+      odb::dbInst_destroy $stand_in
+      $iterm connect $leaf_net
+      utl::report "[[$iterm getInst] getName] clocked from the leaf net [$leaf_net getName]"
+    }
+    return
+  }
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -96,6 +147,8 @@ proc hang_macro_clocks {stand_ins} {
     if {[llength [$leaf_net getITerms]] == 1} {
       odb::dbInst_destroy $leaf
       odb::dbNet_destroy $leaf_net
+    } else {
+      move_leaf_to_sinks $leaf $leaf_net
     }
 
     set input [$buffer findITerm A]

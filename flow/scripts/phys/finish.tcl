@@ -1,7 +1,7 @@
 # Fill, supply connections and the final database
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-load_stage 5_route.odb ss
+load_stage 5_eco.odb ss
 
 # Fill every free site of the rows. Decap cells are left out, because placed after routing their M1 can break
 # spacing to the signal wires.
@@ -10,7 +10,7 @@ load_stage 5_route.odb ss
 set fill {}
 foreach vt $::env(PHYS_VT) {
   foreach name $::env(ROUTE_FILL) {
-    lappend fill ${name}[string index $vt 0]
+    lappend fill ${name}[string map {VT ""} $vt]
   }
 }
 filler_placement $fill

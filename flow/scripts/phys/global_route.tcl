@@ -1,5 +1,6 @@
 # Global routing, repair on its parasitics, and antennas
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold_repair.tcl
 set ::clock_tree_built 1
 load_stage 4_cts.odb
 
@@ -37,24 +38,27 @@ proc reroute {} {
   estimate_parasitics -global_routing
 }
 
+# Detailed routing lengthens nets beyond their global routes: the first routed slice lost 36.5 ps of setup
+# against global routing (+2.73 to -33.8 ps) and had 22 pins over the slew limit at SS. Setup is repaired to 25 ps
+# and slew and capacitance to 15% inside their limits here, so that the routed database starts near closure.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 reroute
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 25
 reroute
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(PHYS_HOLD_MARGIN)
+repair_hold
 reroute
 
 # The hold buffers sit on the long write-data nets to the banks, and rerouting them can stretch those nets again,
 # so a second round of both follows on the new routes. Its setup repair keeps the hold buffers.
 set_case_analysis 0 [get_ports scan_en]
-repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -repair_tns 100 -setup_margin 25 -skip_buffer_removal
 reroute
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(PHYS_HOLD_MARGIN)
+repair_hold
 reroute
 check_placement -verbose
 

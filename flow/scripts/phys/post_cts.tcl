@@ -1,5 +1,6 @@
 # Timing repair on the built tree
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold_repair.tcl
 
 # Port budgets count from the registers' mean clock arrival once the tree is built, so the SDC is read with the
 # tree in place. Both corners are loaded, so that hold repair at the fast one keeps the slow one's setup.
@@ -18,7 +19,7 @@ unset_case_analysis [get_ports scan_en]
 # cells among them, but each of those gives the delay of two or three small buffers in one site row, which counts
 # where the input and scan registers crowd beside the pins.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(PHYS_HOLD_MARGIN)
+repair_hold
 
 detailed_placement
 check_placement -verbose

@@ -11,6 +11,12 @@ if {[info exists ::env(PHYS_ROUTE_CHECK_DB)]} {
 }
 set reports $results/reports
 file mkdir $reports
+# The router's final report and the databases written, as set by the stage that sources this check
+foreach {name default} {route_report 5_route_drc.rpt route_failed 5_route_failed.odb route_db 5_route.odb} {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
 
 if {![design_is_routed]} {
   utl::error FLW 41 "Some nets are not routed."
@@ -25,19 +31,19 @@ if {$final eq ""} {
   utl::error FLW 43 "The database holds no final DRC category from the router."
 }
 set markers [$final getMarkerCount]
-if {![file exists $reports/5_route_drc.rpt]} {
-  utl::error FLW 44 "The router's final report $reports/5_route_drc.rpt is missing."
+if {![file exists $reports/$route_report]} {
+  utl::error FLW 44 "The router's final report $reports/$route_report is missing."
 }
-set handle [open $reports/5_route_drc.rpt]
+set handle [open $reports/$route_report]
 set markers [expr {max($markers, [regexp -all -line {^violation type:} [read $handle]])}]
 close $handle
 utl::report "Router violations: $markers"
 if {$markers > 0} {
-  write_db $results/5_route_failed.odb
-  utl::error FLW 42 "Detailed routing left $markers violations, listed in $reports/5_route_drc.rpt, and the\
-    database is in 5_route_failed.odb."
+  write_db $results/$route_failed
+  utl::error FLW 42 "Detailed routing left $markers violations, listed in $reports/$route_report, and the\
+    database is in $route_failed."
 }
 check_antennas -report_file $reports/5_route_antennas.rpt
 report_design_area
 
-write_db $results/5_route.odb
+write_db $results/$route_db

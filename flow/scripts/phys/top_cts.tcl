@@ -74,6 +74,50 @@ foreach slice $slices {
 }
 set stand_ins [stand_in_macro_clocks $sessions]
 
+# Register trees
+# The tree builder's own run, on both clocks, builds the register trees while the port still drives them: it
+# balances the registers behind the clock gates against the others. Given only the tap's net and the gates' output
+# nets (-clk_nets), it built each gated tree alone, and the top's registers spread over 95 ps at SS. Without a
+# buffer distance it also ran leaf-level nets over 110 um, whose wire delay, the same at every corner, made far
+# registers and the session macros on them late against the reference register at FF only.
+set buffer [$buffer_master getName]
+clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr root_only -distance_between_buffers $::env(PHYS_CTS_BUFFER_DISTANCE)
+hang_macro_clocks $stand_ins
+
+# The tree's roots come off the port's net, to hang on the trunk's tap. The builder's wire buffers from the pin
+# to its root (the first net with more than one load) go, since the trunk takes their place.
+set tree_roots {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    lappend tree_roots $iterm
+  }
+}
+while {[llength $tree_roots] == 1 && [string match wire* [[[lindex $tree_roots 0] getInst] getName]]} {
+  set wire [[lindex $tree_roots 0] getInst]
+  set output [[$wire findITerm Y] getNet]
+  set tree_roots {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      lappend tree_roots $iterm
+    }
+  }
+  utl::report "Wire buffer [$wire getName] between the pin and the register tree removed"
+  odb::dbInst_destroy $wire
+  odb::dbNet_destroy $output
+}
+foreach iterm $tree_roots {
+  lassign [[$iterm getInst] getLocation] x y
+  utl::report [format "Register tree root %s at (%.1f, %.1f) moves to the trunk's tap" [[$iterm getInst] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Buffer spacing on the trunk and branches (um). With 60 um the first trial's trunk took about 45 ps a buffer, most
+# of it the buffers' own delay, so longer spans take less time for the same length while the slew stays in limits.
+set step $::env(PHYS_CLOCK_STEP)
+
 # Trunk
 # From the west-edge pin the trunk runs east under the north pins, then down to the root at the centre of the north
 # band, between the session macros and the descriptor logic.
@@ -82,56 +126,53 @@ set band_bottom 0
 foreach slice $slices {
   set band_bottom [expr {max($band_bottom, [[$slice getBBox] yMax])}]
 }
-set root_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set pin_xs {}
+foreach entry $slice_pins {
+  lassign [[lindex $entry 0] getAvgXY] found x y
+  lappend pin_xs [expr {double($x) / $dbu}]
+}
+set root_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
 set root_y [expr {($band_bottom + [$core yMax]) / 2.0 / $dbu}]
 set pin_y [expr {([[$core_port getBBox] yMin] + [[$core_port getBBox] yMax]) / 2}]
 set trunk_y [expr {min(double($pin_y), [$core yMax] - 2.0 * $dbu) / $dbu}]
 set trunk_x [expr {([$core xMin] + 2.0 * $dbu) / $dbu}]
 
-set registers {}
-foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend registers $iterm
-  }
-}
 set entry_net [clock_buffer clk_core_trunk_entry $trunk_x $trunk_y $core_net]
 set root [clock_path clk_core_trunk [list [list $trunk_x $trunk_y] [list $root_x $trunk_y] [list $root_x $root_y]] \
-  $entry_net 60.0]
+  $entry_net $step]
 
-# The registers and clock gates hang on a tap at the root, under which the tree builder works
+# The register tree's roots hang on a tap at the trunk's root
 set register_net [clock_buffer clk_core_registers $root_x $root_y $root]
-foreach iterm $registers {
-  $iterm disconnect
+foreach iterm $tree_roots {
   $iterm connect $register_net
 }
 
-# Branches: along the band to above each slice's clock pin, then down to it
+# Branches: an H-tree from the root to the slices' clock pins, which lie in a row along the slices' north edges.
+# A stem runs down from the root to just above the pins, a limb runs east and one west to the middle of each pair
+# of pins, and a twig from there to each pin, so every pin has the same length of wire and the same number of
+# buffers behind the root. The root stands midway between the outer pins for that.
+set pins_by_x {}
 foreach entry $slice_pins {
-  set iterm [lindex $entry 0]
-  lassign [$iterm getAvgXY] found x y
-  set x [expr {double($x) / $dbu}]
-  set y [expr {double($y) / $dbu}]
-  set name clk_core_branch_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
-  set net [clock_path $name [list [list $root_x $root_y] [list $x $root_y] [list $x [expr {$y + 2.0}]]] $root 60.0]
-  $iterm connect $net
+  lassign [[lindex $entry 0] getAvgXY] found x y
+  lappend pins_by_x [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex $entry 0]]
 }
-
-# Register trees under the tap and behind each clock gate, and the clk_cfg tree. The tree builder gives a tree only
-# to the nets listed, which keeps the trunk and branches as placed.
-set tree_nets [list [$register_net getName]]
-set cfg_net [[$block findBTerm clk_cfg] getNet]
-lappend tree_nets [$cfg_net getName]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+set pins_by_x [lsort -real -index 0 $pins_by_x]
+if {[llength $pins_by_x] != 4} {
+  utl::error FLW 70 "The H-tree serves four slices, and the top has [llength $pins_by_x]."
+}
+set branch_y [expr {[tcl::mathfunc::max {*}[lmap pin $pins_by_x {lindex $pin 1}]] + 6.0}]
+set stem [clock_path clk_core_stem [list [list $root_x $root_y] [list $root_x $branch_y]] $root $step]
+foreach side {west east} pair [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2 3]] {
+  set limb_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2.0}]
+  set limb [clock_path clk_core_limb_$side [list [list $root_x $branch_y] [list $limb_x $branch_y]] $stem $step]
+  foreach pin $pair {
+    lassign $pin x y iterm
+    set name clk_core_branch_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+    set net [clock_path $name [list [list $limb_x $branch_y] [list $x $branch_y] [list $x [expr {$y + 2.0}]]] \
+      $limb $step]
+    $iterm connect $net
   }
 }
-# The net names go in as one plain string: as a Tcl list, the braces around escaped names hide them from the builder.
-set buffer [$buffer_master getName]
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $buffer -root_buf $buffer -sink_clustering_enable \
-  -repair_clock_nets -apply_ndr root_only
-
-hang_macro_clocks $stand_ins
 
 # Balance
 # Each slice's registers are clocked by its own tree under its pin. Its measured mean latency is added to the

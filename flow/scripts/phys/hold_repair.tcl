@@ -1,0 +1,36 @@
+# Hold repair, for the stages that repair hold
+#
+# Where an input pin fans out to both short and long paths, hold repair put its delay cells on the pin's own net,
+# in front of the long paths too: the top's request pins reach the session macros' addresses through the hash,
+# and one HB4xp67 of 174 ps at SS on a request pin took the clock tree's setup slack from +0.02 to -174 ps. A level
+# can therefore name nets (PHYS_HOLD_HELD_NETS) that hold repair must leave alone, so that it pads the short paths
+# further on. Registers that take such a net straight in first get a buffer of their own in front of the D pin,
+# whose net the repair may pad. Hold that the repair then cannot mend without breaking setup stays, to be read in
+# the reports.
+proc repair_hold {} {
+  set margin $::env(PHYS_HOLD_MARGIN)
+  set held {}
+  if {[info exists ::env(PHYS_HOLD_HELD_NETS)] && $::env(PHYS_HOLD_HELD_NETS) ne ""} {
+    set held [get_nets $::env(PHYS_HOLD_HELD_NETS)]
+  }
+  set buffer BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(PHYS_VT) 0]]
+  set isolated 0
+  foreach net $held {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match DFF* $cell] || [string match SDF* $cell]} {
+        insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name hold_isolate_$isolated \
+          -net_name hold_isolate_net_$isolated
+        incr isolated
+      }
+    }
+  }
+  if {[llength $held] > 0} {
+    utl::report "Hold repair with [llength $held] nets held, $isolated register inputs given a buffer of their own"
+    set_dont_touch $held
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $held] > 0} {
+    unset_dont_touch $held
+  }
+}
