@@ -127,6 +127,7 @@ $(TOP_PHYS)/%: export PHYS_DENSITY = 0.65
 # and the macros' setup and hold times of 50 ps, and the repair may use SLVT cells there (a quarter of the cells
 # at most, by the specification). Flops and clock buffers stay LVT, the first flavour named.
 $(TOP_PHYS)/%: export PHYS_VT = LVT RVT SLVT
+$(TOP_PHYS)/%: PHYS_LEFS += $(PHYS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # Clock buffers every 100 um on the trunk and the H-tree and at most 50 um apart in the register tree, and each
 # session macro on its stand-in's leaf net
 $(TOP_PHYS)/%: export PHYS_CLOCK_STEP = 100

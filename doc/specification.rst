@@ -228,7 +228,7 @@ qualified by the synchronized level. Each crossing is bounded with ``set_max_del
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 506.52 x 253.26 um. Its long north edge faces the parser and the policer, and carries the
+The top is a 2:1 rectangle of 507.06 x 253.53 um. Its long north edge faces the parser and the policer, and carries the
 request pins from the west end and the result pins from the center, in the parser's and policer's pin order
 (flow/pins/north.txt: ``req_valid``, ``req_data`` bit 0 to 183, ``req_ready``, ``res_valid``, ``res_data`` bit 0 to 31).
 The register port, clocks, resets and scan pins are on the west edge. The four slices stand in one row along the south
@@ -239,7 +239,7 @@ north pins. The session macros stand in two facing pairs, one pair a table, with
 15.12 um gaps for the tag compare. The band, not the row of slices, sets the die height, since a 2:1 die on the row
 alone would be 206 um high and leave 57 um for 84 um macros.
 
-The slice is 96.174 x 145.530 um. Three banks stand on the west edge with their pins facing east, and two on the east
+The slice is 96.174 x 145.800 um. Three banks stand on the west edge with their pins facing east, and two on the east
 edge facing west, so every bank keeps a mirror image of the one orientation. Banks of a stack stand one row (0.27 um)
 apart, since a bank's first read pin lies 0.048 um above its foot. The two bank stacks bound a center column of 25.326
 um, in which each lane's decoder and comparator sit level with its bank's read pins, so the 256 read bits go straight
@@ -247,7 +247,7 @@ across. The stacking puts the five read-pin bands at different heights, because 
 over 12.3 um. The lanes hold 69% of the slice's cell area (1,713 of 2,495 um2 at the synthesis with the read-back
 chain). At 48% starting utilization they need 3,568 um2, which the column gives over the full height (3,576 um2). The
 command, key, response and staging registers and the first-match logic need 1,630 um2 and sit in the corner above the
-east stack (1,574 um2) and a strip of 0.27 um along the north edge. The slice's pins are all on the north edge, over the
+east stack (1,574 um2) and a strip of 0.54 um along the north edge. The slice's pins are all on the north edge, over the
 column and that corner. The lanes' corrected words reach the read-back register as a chain of partial ORs taken in the
 order of the banks' heights, so one word, not one from every lower lane, climbs the column past each level of banks.
 

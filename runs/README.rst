@@ -6,10 +6,12 @@ ideal clocks and placement-estimated parasitics. Overflow is the global router's
 overflow where no router ran. Area is the standard-cell area, or the design area where noted. A dash means the run
 did not reach that figure.
 
-The pictures are drawn by flow/scripts/phys/image.py from each level's placed DEF (``make
-build/phys/LEVEL/3_place.png``): dacl_slice_placed.png from the slice with banks one row apart (1278003) and
-pewsey_dacl_placed.png from the top placed with that slice's views (02968d1). dacl_slice_five_lanes.png is the five-lane
-slice as first placed (commit db78022), of dacl_slice_five_lanes.rst.
+The pictures are drawn by flow/scripts/phys/image.py from each level's DEF (``make build/phys/LEVEL/3_place.png``
+for a placed one): dacl_slice_routed.png and pewsey_dacl_routed.png from the final databases of commit 310fe2b
+(dacl_slice_reflow.rst, pewsey_dacl_route.rst; cells, fill and straps, no signal wires), dacl_slice_placed.png from
+the slice with banks one row apart (1278003) and pewsey_dacl_placed.png from the top placed with that slice's views
+(02968d1). dacl_slice_five_lanes.png is the five-lane slice as first placed (commit db78022), of
+dacl_slice_five_lanes.rst.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,34 @@ slice as first placed (commit db78022), of dacl_slice_five_lanes.rst.
      - -
      - -
      - pewsey_dacl_clock_trial.rst
+   * - Synthesis with -nofsm, margins at global routing (310fe2b)
+     - slice
+     - GDS and the second whole signoff run
+     - -26.5 (signoff, extracted)
+     - -270
+     - +3.0
+     - 0
+     - 0 (router); signoff drc passes
+     - 3,069.8 (signoff)
+     - dacl_slice_reflow.rst
+   * - Repair on the routed wires (left out)
+     - slice
+     - its detailed route, stopped at 1 after 41 passes
+     - +1.3 (repair's estimate)
+     - 0
+     - +6.1
+     - -
+     - 1 (router)
+     - -
+     - dacl_slice_reflow.rst
+   * - H-tree and the builder's own register tree, hold repair with the request pins held
+     - top
+     - clock tree, in trial folders
+     - -0.44
+     - -0.8
+     - -60.0
+     - -
+     - -
+     - -
+     - pewsey_dacl_clock_htree.rst
+
