@@ -60,7 +60,11 @@ removes: DRC, LVS, routing, equivalence, the RTL check, gate-level simulation, c
 - levels: the slice's own run is SIGNOFF FAIL;
 - power and IR drop did not run: the configuration still named the rule banks' power, and the banks are inside the
   slices, not macros of the top's layout. This commit drops that entry and gives the top the plan's bumps as
-  sources (signoff/pewsey_dacl.toml); a run of those two checks alone follows.
+  sources (signoff/pewsey_dacl.toml). ``signoff run signoff/pewsey_dacl.toml --only power,ir --out
+  build/signoff/top_power`` then gave 146.55 mW (each slice at the 30.18 mW of its own run), power passing, and a
+  static drop of 3.16% on VDD and 2.74% on VSS against 2%, worst inside ``u_slice0`` at (96.9, 75.4) um and inside
+  ``u_slice3``, fed at 150 points a rail on the M9 straps under the bumps. Each slice takes its supply from the top's
+  M7 straps onto its M6 pins; how the drop splits between the top's grid and the slices' is not studied yet.
 
 Figures of the run: 19,165 cells as signoff counts them, die 507.06 x 253.53 um (128,555 um2), wire 258,121 um,
 17,394 timed endpoints.

@@ -19,8 +19,9 @@ to 593 ps of insertion (runs/pewsey_dacl_clock_htree.rst). Its first whole `sign
 the RTL check, gate-level simulation, crossings, placement and routing among others, and power passes in a run of its
 own once the settings name no bank power at the top; it misses hold by 67.3 ps at FF where the request pins reach the
 session macros' addresses through the hash, setup by 8.5 ps on one path, slew on 9 pins, clock slew on the `clk_cfg`
-tree, and 138 ports have no buffer. The RTL last changed in ffbfe79 (the read-back chain, same function). The figures
-below come from runs of commits ffbfe79 to 310fe2b, as the Run column says.
+tree, and 138 ports have no buffer; its static IR drop at the plan's bumps is 3.16% against 2%. The RTL last changed in
+ffbfe79 (the read-back chain, same function). The figures below come from runs of commits ffbfe79 to 310fe2b, as the Run
+column says.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ below come from runs of commits ffbfe79 to 310fe2b, as the Run column says.
 | Macros as placed | 20 to 24 | 24 (20 rule banks, 4 session) | `make check-floorplan` |
 | Cells (estimate) | slice 23,000, top 15,000 | slice 14,548, top 17,671 (logic cells, ORFS) | synthesis on 0064571; runs/first_synthesis.rst for the choice of `LANES` |
 | Withdrawn 256x256 macro | none | none in either synthesized netlist | `make check-withdrawn` |
-| Static IR drop | 3% a rail (slice 1%, top 2%) | slice 0.39%; top TOP_IR | signoff on 310fe2b |
+| Static IR drop | 3% a rail (slice 1%, top 2%) | slice 0.39%; top 3.16% (VDD) and 2.74% (VSS) at the plan's bumps, worst inside the slices | signoff on 310fe2b; top in a run of power and IR drop alone |
 | `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF FAIL (setup, slew, scan output buffers open); top SIGNOFF FAIL (hold, setup, slew, port buffers, clock slew open) | signoff on 310fe2b |
 
 With 5 lanes (set by the nearest-size rule, runs/first_synthesis.rst) each session table sits on two `fakeram_256x128`
@@ -57,10 +58,10 @@ routing and GDS of both levels, the slice's RTL check and clock slew, and the ch
 CHECK_STAGE=final` on 310fe2b).
 
 Open, each with a row in signoff/pending: the top's hold at the session macros' addresses (-67.3 ps at FF), its one
-setup path (-8.5 ps), 9 pins over the slew limit, 138 ports without a buffer and the `clk_cfg` tree's clock slew; the
-slice's setup (-26.5 ps), 2 pins over the slew limit and its unbuffered scan outputs; the repair stage on the routed
-wires (left out at both levels); flat timing on routed data (below); hand-off views from the make file for the top; RTL
-freeze. Known weaknesses:
+setup path (-8.5 ps), 9 pins over the slew limit, 138 ports without a buffer, the `clk_cfg` tree's clock slew and the
+static IR drop (3.16% against 2%); the slice's setup (-26.5 ps), 2 pins over the slew limit and its unbuffered scan
+outputs; the repair stage on the routed wires (left out at both levels); flat timing on routed data (below); hand-off
+views from the make file for the top; RTL freeze. Known weaknesses:
 
 - Flat timing on the final netlists and SPEF (`make checks CHECK_STAGE=final`, 310fe2b) fails at SS: the slices' inner
   paths at -26.5 ps as alone, and paths from the top into slices 2 and 3 at -86.5 and -137.7 ps, where the register
