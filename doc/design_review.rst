@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
 and the plan. Each row is a fault they showed with a concrete case. Rows 14 to 17 come from a second reading of the
-plan. The bench runs are named by their ``+test`` plusarg.
+plan, and row 18 from the review of the plan's changes after the first full pass. The bench runs are named by their
+``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +124,17 @@ plan. The bench runs are named by their ``+test`` plusarg.
      - None in the design. The rule stands. At the first synthesis it picked 5 lanes (9,439, 12,100 and 13,751 cells
        at 3, 4 and 5), which meets every rate and latency target, so the case does not arise in this build.
      - First-synthesis record in runs/, and the bench's rate and latency figures at 5 lanes.
+   * - 18
+     - The sparse session hash as first drawn rotated tag byte q by q in table 1, so key[7:0] and key[15:8] entered
+       both tables unrotated and key bits r and r + 8 met in bucket bit r of both. Hosts of VLAN 100 with MAC
+       00:50:56:8a:NN:NN then share one bucket pair for every NN, and the ninth is refused with the tables nearly
+       empty. One VLAN and prefix with random last octets was refused at 708.6 hosts against 1,367.6 for the CRC.
+     - high
+     - Tag byte q is rotated by q + 1 in table 1, so no two key bits share a bucket bit in both tables. Five of the
+       study's six populations are within 2% of the ways of the CRC. Locally administered addresses numbered by
+       building and port stay weak (526.5 against 1,400.0) and are stated as a known limit (specification, Session
+       hash).
+     - ``python3 model/hash_study.py`` (``--first-drawn`` for the old figures). The model's self-test checks all key
+       bit pairs, at most 8 key bits a bucket bit, the 2% bar (seen to fail on the hash as first drawn) and the
+       interface document's worked example. Run ``sessions`` looks up 24 such hosts and the worked example in each
+       table.

@@ -180,19 +180,60 @@ action, which covers a session miss, an empty block, no match, and an uncorrecta
 Session lookup
 --------------
 
-The session key is 60 bits, key[47:0] = MAC and key[59:48] = VLAN. Table t (0 or 1) has its own 8-bit hash of the
-upper 52 bits::
+The session key is 60 bits, key[47:0] = MAC and key[59:48] = VLAN. The MAC's first octet is key[47:40], so MAC
+00:00:00:00:01:00 on VLAN 0 is key 0x100. The tag is key[59:8], which we take as seven tag bytes. Tag byte q
+(T_q) is key[8q + 15 : 8q + 8] for q = 0 to 5, and T_6 is key[59:56] with its upper four bits zero. Each table t
+(0 or 1) hashes the tag to an 8-bit h_t::
 
-    h_t = (M(x) * x^8) mod P_t(x),   M(x) = sum of key[8 + i] * x^i for i = 0 to 51
-    P_0(x) = x^8 + x^2 + x + 1                    (0x07)
-    P_1(x) = x^8 + x^5 + x^3 + x^2 + x + 1        (0x2F)
+    h_0 = T_0 XOR T_1 XOR T_2 XOR T_3 XOR T_4 XOR T_5 XOR T_6
+    h_1 = rotl(T_0, 1) XOR rotl(T_1, 2) XOR rotl(T_2, 3) XOR ... XOR rotl(T_6, 7)
     bucket_t = key[7:0] XOR h_t
     tag = key[59:8]
 
-This is an MSB-first CRC-8 of key[59:8] with a zero initial value, no reflection and no final XOR. For example,
-with MAC 00:00:00:00:01:00 and VLAN 0 (key = 0x100), h_0 = 0x07, h_1 = 0x2F, and the buckets are 0x07 and 0x2F.
-Since the bucket's low byte is recovered from the bucket and the tag, a tag match in the right bucket is a full key
-match.
+where ``rotl(x, n) = ((x << n) | (x >> (8 - n))) & 0xFF`` rotates a byte left by n places. Put bit by bit, tag bit b
+(key bit 8 + b) goes into bit ``b mod 8`` of h_0 and into bit ``(b mod 8 + b div 8 + 1) mod 8`` of h_1. Since the
+bucket's low byte is recovered from the bucket and the tag, a tag match in the right bucket is a full key match.
+
+As an example, take VLAN 0x5A3 and MAC 3c:52:82:e1:7f:94, so the key is 0x5A33C5282E17F94 and key[7:0] = 0x94.
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - Key bits
+     - T_q
+     - rotl(T_q, q + 1)
+   * - 0
+     - 15:8
+     - 0x7F
+     - 0xFE
+   * - 1
+     - 23:16
+     - 0xE1
+     - 0x87
+   * - 2
+     - 31:24
+     - 0x82
+     - 0x14
+   * - 3
+     - 39:32
+     - 0x52
+     - 0x25
+   * - 4
+     - 47:40
+     - 0x3C
+     - 0x87
+   * - 5
+     - 55:48
+     - 0xA3
+     - 0xE8
+   * - 6
+     - 59:56
+     - 0x05
+     - 0x82
+
+The XOR of the third column gives h_0 = 0xD4 and of the fourth h_1 = 0xA5, so the host's buckets are 0x40 in table 0
+and 0x31 in table 1 (``python3 model/hash_study.py`` prints this example from the reference model).
 
 Each table has 256 buckets of four ways, 2,048 hosts in all. A way is 64 bits:
 

@@ -45,7 +45,7 @@ block of up to 20 rules takes one row and a block of 64 rules four.
 Data path
 ---------
 
-A request is taken into the request register beside the north pins. The session key is {VLAN, MAC}. Its two CRC-8
+A request is taken into the request register beside the north pins. The session key is {VLAN, MAC}. Its two
 bucket hashes are formed straight from the pins, so the four session macros sample their address at the same edge
 as the request register. In the next cycle the eight ways are checked (valid, parity, tag) and the first hit is
 selected. The cycle after that reads the block descriptor and the port's default action, counts the lookup against
@@ -57,6 +57,72 @@ flags. Each slice reads one word from each of its banks, corrects it, compares t
 keeps the first event (a match or an uncorrectable rule) over the lookup's rows. At the last row it answers with the
 first event's row offset, lane and action. The top merges the four answers, lowest row first, then slice, then lane,
 and writes the result register beside the north pins.
+
+Session hash
+~~~~~~~~~~~~
+
+The bucket of table t is key[7:0] XOR h_t, and h_t is a sparse linear hash of the tag key[59:8]. Tag bit b (0 to 51)
+goes into bit b mod 8 of h_0 and into bit (b mod 8 + b div 8 + 1) mod 8 of h_1. In other words, h_0 is the XOR of
+the tag's bytes and h_1 the XOR of tag byte q rotated left by q + 1. The interface document (Session lookup) gives
+the byte form and a worked example.
+
+Key[7:0] enters both tables unrotated and tag byte q is rotated by q + 1 in table 1 only, so every key bit has its
+own pair of bucket bits and no two of the 60 key bits meet in both tables. Each key bit lands in exactly one bit of
+each bucket, so the two buckets of a key always have the key's parity. The tag is still key[59:8], so bucket and tag
+give back the whole key, and the install rule, latency and throughput are unchanged.
+
+The tables were first hashed with two CRC-8s (polynomials 0x07 and 0x2F, MSB first over the tag). We changed the
+hash because of the address window at the session macros. Those paths start at the request pins and reach the
+macros' addresses through the hash within edge 0. The 909 ps cycle less the 360 ps input budget, 27 ps of setup
+uncertainty, the macros' 50 ps of setup and about 30 ps of derate on some 600 ps of clock insertion leaves the
+longest path about 440 ps. The shortest must take about 90 ps, for the macros' 50 ps of hold, 8 ps of uncertainty
+and the same derate. The CRC put 24 to 33 key bits into each bucket bit, six levels of XOR2, and the top missed setup
+by 29.8 ps and hold by 11.1 ps there (runs/pewsey_dacl_reflow.rst). The sparse hash puts 7 or 8 key bits into each
+bucket bit, three levels (``python3 model/hash_study.py``).
+
+The study measures how full the tables get before the first install that the install rule refuses, for both hashes
+on six host populations. Each trial draws 2,049 distinct hosts and installs them in order until one is refused. The
+figures are means over 50 trials with fixed seeds, from ``python3 model/hash_study.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hosts
+     - CRC-8
+     - Sparse hash
+   * - Random keys
+     - 1,359.9
+     - 1,348.6
+   * - Three vendors with sequential serial numbers, over four VLANs
+     - 1,413.9
+     - 1,391.0
+   * - One VLAN and one four-octet prefix, random last two octets
+     - 1,367.6
+     - 1,362.1
+   * - One MAC on many VLANs
+     - 1,383.3
+     - 1,400.7
+   * - Random locally administered addresses, one VLAN
+     - 1,365.4
+     - 1,368.3
+   * - Locally administered addresses on one VLAN and prefix, building 1 to 64 and port 1 to 48 in the last two
+       octets
+     - 1,400.0
+     - 526.5
+
+On the first five populations the sparse hash is within 23 hosts of the CRC, well inside the 2% of the 2,048 ways
+(41 hosts) that we set as the bar. The model's self-test checks that bar on every run. The same check fails, as it
+should, on the hash as first drawn (byte q rotated by q, so that key[7:0] and key[15:8] met in both tables), which
+reaches 708.6 hosts on one VLAN and prefix against 1,367.6 (``python3 model/hash_study.py --first-drawn``).
+
+The last population is a known limit. Such hosts differ only in the low bits of key[7:0] and key[15:8], and a sparse
+hash sends each of those bits to a single bucket bit, so the hosts reach only a small part of each table. The tables
+refuse the first of them at 526.5 hosts on average, against 1,400.0 with the CRC. A site that numbers its locally
+administered addresses this way should vary the upper octets as well.
+
+The bench run ``sessions`` installs 24 hosts of VLAN 100 with MAC 00:50:56:8a:NN:NN and looks them up. They share
+one bucket of table 0 for every NN, so all but the first go to table 1. The same run also looks up the worked
+example's host in each table in turn.
 
 Pipeline
 --------
@@ -284,8 +350,9 @@ latency of every lookup against ``15 + r`` cycles and the sustained rates at one
 RTL freeze
 ----------
 
-The RTL is frozen at commit ffbfe79, the last one that changed rtl/. The routed runs of both levels since then called
-for no change to it. The slice's RTL check closed with a synthesis setting (``-nofsm``), and the timing window at the
-session macros' addresses, which the hash reaches from the request pins in the cycle that the pipeline above gives
-it, is worked on in the layout. From the freeze on, a change under rtl/ needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit and in its run record.
+The RTL was frozen at commit ffbfe79. From the freeze on, a change under rtl/ needs a reason from a sign-off report,
+a review finding or a failing test, named in its commit and in its run record. The slice's RTL check closed with a
+synthesis setting (``-nofsm``) and called for no change. One change has been made since, to the top only: the
+session hash (see Session hash above), because the top's sign-off run missed setup by 29.8 ps and hold by 11.1 ps at
+the session macros' addresses on the CRC's six XOR2 levels (runs/pewsey_dacl_reflow.rst). The slice's RTL is
+unchanged since the freeze.

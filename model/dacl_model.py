@@ -70,7 +70,8 @@ WAY_POINTER_LSB = 53
 WAY_PARITY_BIT = 59
 WAY_DEFINED = (1 << 60) - 1
 
-CRC_POLYNOMIALS = (0x07, 0x2F)
+KEY_BITS = 60
+TAG_BITS = 52
 
 
 class ModelError(Exception):
@@ -94,14 +95,9 @@ def request_fields(request):
 
 # Session hash
 
-def crc8(value, width, polynomial):
-    crc = 0
-    for index in reversed(range(width)):
-        feedback = ((crc >> 7) ^ (value >> index)) & 1
-        crc = (crc << 1) & 0xFF
-        if feedback:
-            crc ^= polynomial
-    return crc
+def rotate_left(byte, count):
+    count %= 8
+    return (byte << count | byte >> (8 - count)) & 0xFF
 
 
 def session_key(mac, vlan):
@@ -112,8 +108,17 @@ def session_tag(key):
     return key >> 8
 
 
+def session_hash(tag, table):
+    """XOR of the seven tag bytes, the last one holding four bits. Table 1 rotates byte q left by q + 1."""
+    value = 0
+    for byte_index in range(7):
+        byte = (tag >> (8 * byte_index)) & 0xFF
+        value ^= byte if table == 0 else rotate_left(byte, byte_index + 1)
+    return value
+
+
 def session_bucket(key, table):
-    return (key & 0xFF) ^ crc8(key >> 8, 52, CRC_POLYNOMIALS[table])
+    return (key & 0xFF) ^ session_hash(session_tag(key), table)
 
 
 def parity(value):

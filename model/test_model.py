@@ -8,11 +8,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
+import hash_study
 from dacl_model import (
     ADDR_DEFAULT_ACTION, ADDR_DESCRIPTOR, ADDR_ECC_CORRECTED, ADDR_ECC_INJECT, ADDR_ECC_UNCORRECTABLE, ADDR_ID,
-    ADDR_PARITY_ERRORS, ADDR_STATUS, DATA_POSITIONS, RULE_FIELDS, DaclModel, ModelError, Rule, choose_place,
-    decode_codeword, descriptor_write, encode_codeword, encode_rule, install_host, make_request, make_way,
-    rule_address, rule_writes, session_address, session_bucket, session_key,
+    ADDR_PARITY_ERRORS, ADDR_STATUS, DATA_POSITIONS, KEY_BITS, RULE_FIELDS, WAY_VALID, DaclModel, ModelError, Rule,
+    choose_place, decode_codeword, descriptor_write, encode_codeword, encode_rule, install_host, make_request,
+    make_way, rule_address, rule_writes, session_address, session_bucket, session_key,
 )
 
 
@@ -22,18 +23,84 @@ def polynomial_remainder(dividend, divisor):
     return dividend
 
 
+def bucket_position(key_bit, table):
+    """Bucket bit that a key bit feeds, from the bit-level definition."""
+    if key_bit < 8:
+        return key_bit
+    tag_bit = key_bit - 8
+    if table == 0:
+        return tag_bit % 8
+    return (tag_bit % 8 + tag_bit // 8 + 1) % 8
+
+
 def test_hash():
-    assert session_bucket(0x100, 0) == 0x07
-    assert session_bucket(0x100, 1) == 0x2F
     rng = random.Random(1)
+    for _ in range(300):
+        key = rng.getrandbits(60)
+        for table in (0, 1):
+            expected = 0
+            for key_bit in range(KEY_BITS):
+                expected ^= (key >> key_bit & 1) << bucket_position(key_bit, table)
+            assert session_bucket(key, table) == expected
+        other = gen_cases.same_buckets(key, rng.randrange(len(gen_cases.HASH_KERNEL)))
+        assert other != key
+        assert all(session_bucket(other, table) == session_bucket(key, table) for table in (0, 1))
+
+    # Worked example of the interface document
+    key = session_key(hash_study.EXAMPLE_MAC, hash_study.EXAMPLE_VLAN)
+    assert key == 0x5A3_3C52_82E1_7F94
+    assert (session_bucket(key, 0), session_bucket(key, 1)) == (0x40, 0x31)
+
+    # VLAN 100 with MAC 00:50:56:8a:NN:NN: one bucket pair for every NN as first drawn, spread over table 1 now
+    keys = [session_key(0x0050_568A_0000 | number << 8 | number, 100) for number in range(1, 25)]
+    assert len({(hash_study.first_drawn_bucket(key, 0), hash_study.first_drawn_bucket(key, 1)) for key in keys}) == 1
+    assert len({session_bucket(key, 0) for key in keys}) == 1
+    assert len({session_bucket(key, 1) for key in keys}) == len(keys)
+
+    # Each key bit lands in one bit of each bucket, so both buckets keep the key's parity and
+    # only 45 independent key differences leave both unchanged
+    assert len(gen_cases.HASH_KERNEL) == KEY_BITS - 15
+
+
+def test_hash_structure():
+    places = [(bucket_position(key_bit, 0), bucket_position(key_bit, 1)) for key_bit in range(KEY_BITS)]
+    assert len(set(places)) == KEY_BITS
+    for table in (0, 1):
+        for bucket_bit in range(8):
+            assert sum(place[table] == bucket_bit for place in places) <= 8
+
+
+def test_crc_reference():
+    assert hash_study.crc_bucket(0x100, 0) == 0x07
+    assert hash_study.crc_bucket(0x100, 1) == 0x2F
+    rng = random.Random(6)
     for _ in range(300):
         key = rng.getrandbits(60)
         for table, polynomial in enumerate((0x107, 0x12F)):
             expected = (key & 0xFF) ^ polynomial_remainder((key >> 8) << 8, polynomial)
-            assert session_bucket(key, table) == expected
-        other = gen_cases.same_buckets(key, rng.randrange(30))
-        assert other != key
-        assert all(session_bucket(other, table) == session_bucket(key, table) for table in (0, 1))
+            assert hash_study.crc_bucket(key, table) == expected
+
+
+def test_hash_study():
+    # The study's fill follows the model's install rule
+    keys = hash_study.one_prefix(random.Random(7), hash_study.TOTAL_WAYS + 1)
+    model = DaclModel(4)
+    installed = 0
+    while (place := choose_place(model, keys[installed])) is not None:
+        table, bucket, way = place
+        model.ways[table][bucket][way] = WAY_VALID
+        installed += 1
+    assert installed == hash_study.first_refusal(keys, hash_study.byte_tables(session_bucket))
+
+    # Every population but the last refuses within 2% of the ways of the CRC. The hash as first drawn falls about
+    # 660 hosts short on one VLAN and prefix, so the check is seen to fail on it.
+    margin = 0.02 * hash_study.TOTAL_WAYS
+    means = hash_study.study(["crc", "sparse", "first-drawn"])
+    populations = list(means)
+    for population in populations[:-1]:
+        assert means[population]["sparse"] >= means[population]["crc"] - margin, population
+    short = [name for name in populations[:-1] if means[name]["first-drawn"] < means[name]["crc"] - margin]
+    assert short == ["one VLAN and 4-octet prefix, random last 2 octets"], short
 
 
 def test_codeword():

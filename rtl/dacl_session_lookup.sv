@@ -71,14 +71,14 @@ module dacl_session_lookup
   assign session_key = {req_data[REQ_VLAN_LSB +: 12], req_data[REQ_MAC_LSB +: 48]};
 
   dacl_hash #(
-    .POLYNOMIAL (8'h07)
+    .TABLE (0)
   ) u_hash0 (
     .key    (session_key),
     .bucket (hash_bucket[0])
   );
 
   dacl_hash #(
-    .POLYNOMIAL (8'h2F)
+    .TABLE (1)
   ) u_hash1 (
     .key    (session_key),
     .bucket (hash_bucket[1])

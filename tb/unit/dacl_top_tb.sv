@@ -72,15 +72,19 @@ module dacl_top_tb;
     cycle <= cycle + 1;
 
   // Reference hash and the bench's own copy of the engine's state
-  function automatic logic [7:0] bucket_of(logic [59:0] key, logic [7:0] polynomial);
-    logic [7:0] crc;
-    logic       feedback;
-    crc = '0;
-    for (int index = 59; index >= 8; index--) begin
-      feedback = crc[7] ^ key[index];
-      crc = {crc[6:0], 1'b0} ^ (feedback ? polynomial : 8'h00);
+  function automatic logic [7:0] bucket_of(logic [59:0] key, int table_index);
+    logic [63:0] padded;
+    logic [7:0]  bucket;
+    padded = {4'd0, key};
+    bucket = key[7:0];
+    for (int byte_index = 0; byte_index < 7; byte_index++) begin
+      logic [15:0] doubled;
+      doubled = {2{padded[8 + 8 * byte_index +: 8]}};
+      if (table_index == 1)
+        doubled = doubled << (byte_index + 1);
+      bucket ^= doubled[15:8];
     end
-    return key[7:0] ^ crc;
+    return bucket;
   endfunction
 
   // Hosts 26 to 30 share one bucket of table 0
@@ -222,7 +226,7 @@ module dacl_top_tb;
     int          slot;
     int          table_index;
     table_index = host % 2;
-    bucket = bucket_of(host_key[host], table_index == 0 ? 8'h07 : 8'h2F);
+    bucket = bucket_of(host_key[host], table_index);
     slot = bucket_ways[table_index][bucket];
     bucket_ways[table_index][bucket]++;
     way = '0;
@@ -241,7 +245,7 @@ module dacl_top_tb;
     logic [7:0]  bucket;
     logic [63:0] word;
     logic [15:0] address;
-    bucket = bucket_of(host_key[host], table_index == 0 ? 8'h07 : 8'h2F);
+    bucket = bucket_of(host_key[host], table_index);
     word = '0;
     word[0] = 1'b1;
     word[52:1] = host_key[host][59:8];
@@ -302,7 +306,7 @@ module dacl_top_tb;
     key = request[59:0];
     port = request[65:60];
     tag = request[183:176];
-    if (int'(bucket_of(key, 8'h2F)) == bad_bucket)
+    if (int'(bucket_of(key, 1)) == bad_bucket)
       parity_lookups++;
     host = -1;
     for (int index = 0; index < HOSTS; index++)
@@ -492,7 +496,7 @@ module dacl_top_tb;
       bucket_ways[0][bucket] = 0;
       bucket_ways[1][bucket] = 0;
     end
-    if (bucket_of(60'h100, 8'h07) != 8'h07 || bucket_of(60'h100, 8'h2F) != 8'h2F)
+    if (bucket_of(60'h5A3_3C52_82E1_7F94, 0) != 8'h40 || bucket_of(60'h5A3_3C52_82E1_7F94, 1) != 8'h31)
       fail("reference hash");
     for (int block = 0; block < 64; block++) begin
       model_base[block] = '0;
@@ -560,9 +564,9 @@ module dacl_top_tb;
 
     for (int host = 0; host < 24; host++)
       install_host(host, 1 + host % 6);
-    expect_read(16'h1000 + 16'(bucket_of(host_key[0], 8'h07)) * 16'd8 + 16'd1,
+    expect_read(16'h1000 + 16'(bucket_of(host_key[0], 0)) * 16'd8 + 16'd1,
                 {4'd0, ^{6'd1, host_key[0][59:8], 1'b1}, 6'd1, host_key[0][59:39]}, "SESSION half 1");
-    expect_read(16'h1800 + 16'(bucket_of(host_key[1], 8'h2F)) * 16'd8, {host_key[1][38:8], 1'b1}, "SESSION table 1 half 0");
+    expect_read(16'h1800 + 16'(bucket_of(host_key[1], 1)) * 16'd8, {host_key[1][38:8], 1'b1}, "SESSION table 1 half 0");
     rule_address = 16'h8000 + 16'h2000 * 16'((63 / LANES) % SLICES) + 16'h0400 * 16'(63 % LANES) + 16'h0010 * 16'(20 + 63 / ROW_RULES);
     expect_read(rule_address + 16'd7, {28'd0, 4'hA}, "RULE word 7");
     expect_read(rule_address + 16'd5, 32'h0FFFF000, "RULE word 5");
@@ -594,7 +598,7 @@ module dacl_top_tb;
         repeat (120) @(posedge clk_core);
         write_block_rule(0, 5, 1'b1, 8'h15);
         install_host(2, host_block[2]);
-        bucket_ways[0][bucket_of(host_key[2], 8'h07)]--;
+        bucket_ways[0][bucket_of(host_key[2], 0)]--;
         writes_done = 1'b1;
       end
     join_none
@@ -621,7 +625,7 @@ module dacl_top_tb;
     for (int round = 0; round < 6; round++) begin
       write_block_rule(0, 5, 1'b1, 8'h15);
       install_host(round, host_block[round]);
-      bucket_ways[round % 2][bucket_of(host_key[round], round % 2 == 0 ? 8'h07 : 8'h2F)]--;
+      bucket_ways[round % 2][bucket_of(host_key[round], round % 2)]--;
     end
     load_percent = 70;
     repeat (2000) @(posedge clk_core);
@@ -641,13 +645,13 @@ module dacl_top_tb;
       for (int candidate = 0; candidate < 256 && bucket < 0; candidate++) begin
         bucket = candidate;
         for (int host = 0; host < PAIR_HOST; host += 2)
-          if (int'(bucket_of(host_key[host], 8'h07)) == candidate)
+          if (int'(bucket_of(host_key[host], 0)) == candidate)
             bucket = -1;
       end
       bucket_ways[0][bucket] = WAYS;
       for (int host = PAIR_HOST; host < HOSTS; host++) begin
         host_key[host][59:8] = {$urandom(), $urandom()};
-        host_key[host][7:0] = 8'(bucket) ^ bucket_of({host_key[host][59:8], 8'h00}, 8'h07);
+        host_key[host][7:0] = 8'(bucket) ^ bucket_of({host_key[host][59:8], 8'h00}, 0);
       end
     end
     for (int way = 0; way < WAYS; way++)
@@ -656,9 +660,9 @@ module dacl_top_tb;
       logic [63:0] word;
       word = {4'd0, ^{6'(host_block[PAIR_HOST + way]), host_key[PAIR_HOST + way][59:8], 1'b1},
               6'(host_block[PAIR_HOST + way]), host_key[PAIR_HOST + way][59:8], 1'b1};
-      expect_read(16'h1000 + 16'(bucket_of(host_key[PAIR_HOST], 8'h07)) * 16'd8 + 16'(way * 2), word[31:0],
+      expect_read(16'h1000 + 16'(bucket_of(host_key[PAIR_HOST], 0)) * 16'd8 + 16'(way * 2), word[31:0],
                   $sformatf("SESSION shared bucket way %0d half 0", way));
-      expect_read(16'h1000 + 16'(bucket_of(host_key[PAIR_HOST], 8'h07)) * 16'd8 + 16'(way * 2) + 16'd1, word[63:32],
+      expect_read(16'h1000 + 16'(bucket_of(host_key[PAIR_HOST], 0)) * 16'd8 + 16'(way * 2) + 16'd1, word[63:32],
                   $sformatf("SESSION shared bucket way %0d half 1", way));
     end
     traffic_hosts = {PAIR_HOST, PAIR_HOST + 1, PAIR_HOST + 2, PAIR_HOST + 3};
@@ -756,11 +760,11 @@ module dacl_top_tb;
     write_descriptor(7, 40, 4);
     install_host(24, 7);
     install_host(25, 1);
-    bucket_ways[1][bucket_of(host_key[25], 8'h2F)]--;
+    bucket_ways[1][bucket_of(host_key[25], 1)]--;
     host_installed[25] = 1'b0;
-    cfg_write(16'h1800 + 16'(bucket_of(host_key[25], 8'h2F)) * 16'd8 + 16'(bucket_ways[1][bucket_of(host_key[25], 8'h2F)] * 2) + 16'd1,
+    cfg_write(16'h1800 + 16'(bucket_of(host_key[25], 1)) * 16'd8 + 16'(bucket_ways[1][bucket_of(host_key[25], 1)] * 2) + 16'd1,
               {4'd0, ~^{6'd1, host_key[25][59:8], 1'b1}, 6'd1, host_key[25][59:39]});
-    bad_bucket = int'(bucket_of(host_key[25], 8'h2F));
+    bad_bucket = int'(bucket_of(host_key[25], 1));
     parity_lookups = 0;
     traffic_hosts = {24, 25};
     load_percent = 50;
