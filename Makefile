@@ -84,6 +84,9 @@ build/phys/%: export PHYS_RESULTS = $(@D)
 # The repair round on the routed wires, with 20 router passes in each of its rounds
 build/phys/%: export PHYS_ECO = 1
 build/phys/%: export PHYS_ECO_ROUTE_PASSES = 20
+# A held net's load with a hold miss gets a buffer of its own, for the repair to pad, where its paths have 40 ps of
+# setup slack: about 15 ps for the buffer at SS and the rest for the padding
+build/phys/%: export PHYS_HOLD_BRANCH_SLACK = 40
 
 # Slice settings
 $(SLICE_PHYS)/%: export PHYS_DESIGN = dacl_slice
@@ -100,9 +103,17 @@ $(SLICE_PHYS)/%: export PHYS_DENSITY = 0.55
 $(SLICE_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M6
 $(SLICE_PHYS)/%: export PHYS_HOLD_MARGIN = 6
 $(SLICE_PHYS)/%: PHYS_IMAGE_STRAPS = M5 M6
-# The slice leaves the repair round out: its detailed route stood at 2 to 5 violations in the lane column, beside the
-# supply via stacks, through three rounds of 20 passes (runs/dacl_slice_eco.rst)
-$(SLICE_PHYS)/%: export PHYS_ECO = 0
+# The repair may use SLVT cells on the bank read and write paths (a quarter of the cells at most, by the
+# specification). Flops and clock buffers stay LVT, the first flavour named.
+$(SLICE_PHYS)/%: export PHYS_VT = LVT RVT SLVT
+$(SLICE_PHYS)/%: PHYS_LEFS += $(PHYS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# Global routing repairs setup to 40 ps, since the slice lost about 30 ps from global routing to extracted wires
+$(SLICE_PHYS)/%: export PHYS_GRT_SETUP_MARGIN = 40
+# The slice's views carry the top's slew budget on every data input (doc/specification.rst, slice boundary)
+$(SLICE_PHYS)/%: export PHYS_VIEW_INPUT_SLEW = 100
+# The repair's new cells keep 0.5 um clear of the M5 straps, whose via stacks from the rails left its detailed route
+# stuck on M3 in the lane column (runs/dacl_slice_eco.rst)
+$(SLICE_PHYS)/%: export PHYS_ECO_KEEPOUT = M5 0.5
 $(SLICE_PHYS)/%: export PHYS_VIEW_SOURCE = 3_place.odb
 $(SLICE_PHYS)/%: export PHYS_VIEW_SDC = constraints/dacl_slice.views.sdc
 
@@ -132,16 +143,22 @@ $(TOP_PHYS)/%: export PHYS_DENSITY = 0.65
 $(TOP_PHYS)/%: export PHYS_VT = LVT RVT SLVT
 $(TOP_PHYS)/%: PHYS_LEFS += $(PHYS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # Clock buffers every 100 um on the trunk and the H-tree and at most 50 um apart in the register tree, and each
-# session macro on its stand-in's leaf net
+# session macro on a buffer of its own, tapped beside its stand-in's leaf
 $(TOP_PHYS)/%: export PHYS_CLOCK_STEP = 100
 $(TOP_PHYS)/%: export PHYS_CTS_BUFFER_DISTANCE = 50
-$(TOP_PHYS)/%: export PHYS_MACRO_CLOCK_AT = leaf
+$(TOP_PHYS)/%: export PHYS_MACRO_CLOCK_AT = sibling
 # Hold repair leaves the request pins' own nets alone, and the nets of the buffers that the repair stage puts
 # at the ports, so that it pads the hash's short paths further on
 $(TOP_PHYS)/%: export PHYS_HOLD_HELD_NETS = req_data* req_valid port_net*
-# A request pin's load with a hold miss gets a buffer of its own, for the repair to pad, where its paths have 40 ps
-# of setup slack: about 15 ps for the buffer at SS and the rest for the padding
-$(TOP_PHYS)/%: export PHYS_HOLD_BRANCH_SLACK = 40
+# The session macros' address nets are shared by the hash's long paths, so hold padding goes on the select's other
+# inputs and its select lines, ahead of the select
+$(TOP_PHYS)/%: export PHYS_HOLD_HELD_PINS = *u_ways.g_pair.u_ram/addr_in*
+# Spine repeaters at placement, on the resistance of M2, the most resistive layer the router may give the spine
+$(TOP_PHYS)/%: export PHYS_SPINE_LAYER = M2
+$(TOP_PHYS)/%: export PHYS_SPINE_BLOCK = dacl_slice
+$(TOP_PHYS)/%: export PHYS_SPINE_CLOCK_PIN = clk_core
+# Clock leaves over 70 ps at SS get a larger buffer after global routing, for the 60 ps bound at TT
+$(TOP_PHYS)/%: export PHYS_CLOCK_LEAF_SLEW = 70
 $(TOP_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M7
 $(TOP_PHYS)/%: export PHYS_HOLD_MARGIN = 0
 $(TOP_PHYS)/%: PHYS_IMAGE_STRAPS = M8 M9
@@ -186,10 +203,11 @@ build/phys/%/3_gpl.odb: $(PHYS_SCRIPTS)/global_place.tcl build/phys/%/3_scan.odb
 build/phys/%/3_stitch.odb: $(PHYS_SCRIPTS)/scan_stitch.tcl build/phys/%/3_gpl.odb
 	$(phys_stage)
 
-build/phys/%/3_dpl.odb: $(PHYS_SCRIPTS)/place.tcl build/phys/%/3_stitch.odb
+build/phys/%/3_dpl.odb: $(PHYS_SCRIPTS)/place.tcl $(PHYS_SCRIPTS)/port_buffers.tcl $(PHYS_SCRIPTS)/spine.tcl \
+		build/phys/%/3_stitch.odb
 	$(phys_stage)
 
-build/phys/%/3_place.odb: $(PHYS_SCRIPTS)/hold.tcl build/phys/%/3_dpl.odb
+build/phys/%/3_place.odb: $(PHYS_SCRIPTS)/hold.tcl $(PHYS_SCRIPTS)/hold_repair.tcl build/phys/%/3_dpl.odb
 	$(phys_stage)
 
 build/phys/%/reports/3_place_setup.rpt: $(PHYS_SCRIPTS)/report_place.tcl build/phys/%/3_place.odb

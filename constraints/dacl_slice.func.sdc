@@ -23,7 +23,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Drivers and loads
+# The top drives every data input with at most 100 ps of slew at SS, which setup assumes: a BUFx2 into 12 fF of
+# wire beside the pin gives that. Hold sees the BUFx2 alone, about 10 ps at FF, the least that the top delivers.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load -max -wire_load 12 [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers, once the tree is built.
@@ -35,7 +38,9 @@ set outside [at_mean_arrival clk_core]
 # so each side gets 550 ps of the cycle. The reset comes retimed from the top's synchronizer.
 set command_inputs [get_ports {cmd_* reg_valid reg_word reg_wdata rst_core_n}]
 set_input_delay {*}$outside -max 550 $command_inputs
-set_input_delay {*}$outside -min 0 $command_inputs
+# The top's registers and spine deliver these inputs at least 20 ps after the slice's mean clock arrival at FF
+# over all four copies, so the slice pads hold only beyond that
+set_input_delay {*}$outside -min 20 $command_inputs
 
 # Responses and read-back
 set response_outputs [get_ports {rsp_* reg_rdata}]

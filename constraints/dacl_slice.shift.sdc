@@ -20,7 +20,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Drivers and loads
+# The top drives every data input with at most 100 ps of slew at SS, which setup assumes: a BUFx2 into 12 fF of
+# wire beside the pin gives that. Hold sees the BUFx2 alone, about 10 ps at FF, the least that the top delivers.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load -max -wire_load 12 [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers, once the tree is built.

@@ -269,11 +269,55 @@ its pin, inside that share.
    * - Slice ports
      - Budget
    * - ``cmd_*``, ``reg_valid``, ``reg_word``, ``reg_wdata``, ``rst_core_n``
-     - input delay 550 ps max, 0 ps min
+     - input delay 550 ps max, 20 ps min
    * - ``rsp_*``, ``reg_rdata``
      - output delay 550 ps max, 0 ps min
    * - scan ports in ``func``
      - 40% of the period
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+The slice's views are closed against a budget that the top must keep, in both directions, so that neither level pads
+the same hold and no slew reaches a slice pin that the views do not show. Flat timing of the first full pass found
+both faults (runs/pewsey_dacl_reflow.rst). The write data into slices 2 and 3 reached a hold cell placed right at the
+slice's pin with 271 ps of slew, and took 494 ps through it, which the slice's views, timed with a BUFx2 at the pin,
+did not show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Where it is held
+   * - Slew at every slice data input, SS
+     - at most 100 ps
+     - slice constraints (a BUFx2 into 12 fF beside the pin, 93 to 101 ps), and ``max_transition`` on every data
+       input of the slice's timing views, which the top's repairs and sign-off hold the nets into a slice pin to
+   * - Slew at every slice data input, FF, for hold
+     - the least the top delivers
+     - slice constraints (the BUFx2 alone, 5 to 9 ps at FF, below the least measured at the top, 11.7 ps)
+   * - Minimum input delay of the command and register inputs
+     - 20 ps after the slice registers' mean clock arrival
+     - slice constraints
+   * - First cell behind a slice input pin
+     - a plain buffer, never a hold cell
+     - port buffers at placement, and hold repair leaves every input port's net alone
+
+The minimum input delay is the least arrival that the top's launching registers and spine give at any pin of any
+of the four copies, counted from the copy's clock pin through its own insertion delay to its registers' mean
+arrival. On the top of the first full pass (commit 3a90c3a over the slice of 310fe2b, flat timing with both
+netlists and SPEF at FF) the least was 22.9 ps, at ``cmd_key[82]`` of slice 1. The other copies read 27.5, 46.8 and
+63.8 ps, and at SS the least was 35.9 ps. We take 20 ps, so the slice pads hold only beyond what the top
+guarantees, and the top's own hold repair at the slice pins keeps that guarantee, since the slice's fast view
+carries the rest as its hold constraint.
+
+The spine is the set of nets from the top's issue and register stages to the slice pins, up to about 300 um long. The
+router may give any segment of it any signal layer, so its repeaters are placed at placement for the most resistive
+one, M2 (0.046 kohm/um in the platform's figures, against 0.032 for the flow's default estimate and 0.019 on M5).
+That pass times only the spine's nets, on M2's resistance and capacitance, against the 100 ps limit of the slice
+views, and holds every other net. Global routing and the final report then list the slew at every slice data pin
+(reports 5_grt_spine_slew.rpt and 6_final_spine_slew.rpt).
 
 Clocking
 --------

@@ -51,7 +51,8 @@ build/phys/%/4_cts.odb: $(PHYS_SCRIPTS)/post_cts.tcl $(PHYS_SCRIPTS)/hold_repair
 	$(call route_stage,$(PHYS_OPENROAD),4_cts)
 
 # Routing
-build/phys/%/5_grt.odb: $(PHYS_SCRIPTS)/global_route.tcl $(PHYS_SCRIPTS)/hold_repair.tcl build/phys/%/4_cts.odb
+build/phys/%/5_grt.odb: $(PHYS_SCRIPTS)/global_route.tcl $(PHYS_SCRIPTS)/hold_repair.tcl $(PHYS_SCRIPTS)/spine.tcl \
+		build/phys/%/4_cts.odb
 	$(call route_stage,$(PHYS_OPENROAD),5_grt)
 
 build/phys/%/5_route.odb: $(PHYS_SCRIPTS)/detail_route.tcl $(PHYS_SCRIPTS)/route_check.tcl build/phys/%/5_grt.odb
@@ -63,7 +64,8 @@ build/phys/%/5_route.spef: $(PHYS_SCRIPTS)/extract.tcl build/phys/%/5_route.odb
 	PHYS_EXTRACT_STAGE=5_route $(PHYS_OPENROAD) $< 2>&1 | tee build/phys/$*/logs/5_extract.log; \
 		exit $${PIPESTATUS[0]}
 
-build/phys/%/5_eco.odb: $(PHYS_SCRIPTS)/eco.tcl $(PHYS_SCRIPTS)/hold_repair.tcl $(PHYS_SCRIPTS)/route_check.tcl \
+build/phys/%/5_eco.odb: $(PHYS_SCRIPTS)/eco.tcl $(PHYS_SCRIPTS)/hold_repair.tcl $(PHYS_SCRIPTS)/port_buffers.tcl \
+		$(PHYS_SCRIPTS)/route_check.tcl \
 		build/phys/%/5_route.odb build/phys/%/5_route.spef
 	$(call route_stage,$(ROUTE_OPENROAD),5_eco)
 

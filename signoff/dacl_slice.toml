@@ -43,11 +43,12 @@ reason = "scan flops replace the flops after synthesis, and the chains are stitc
 
 # Port budgets
 # The top's issue register and merge sit beside the slice pins, and the slice keeps its own logic between
-# the pins and its registers short, so each side gets 550 ps of the cycle.
+# the pins and its registers short, so each side gets 550 ps of the cycle. The top delivers these inputs at least
+# 20 ps after the slice's mean clock arrival.
 [[timing.port]]
 name = ["cmd_*", "reg_valid", "reg_word", "reg_wdata", "rst_core_n"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.02, 0.55]
 
 [[timing.port]]
 name = ["rsp_*", "reg_rdata"]

@@ -102,6 +102,11 @@ proc move_leaf_to_sinks {leaf leaf_net} {
 # registers at every corner. A tap further up, on a long net, gave a latency made mostly of wire, which is slower
 # against the registers' at the fast corner than at the slow one, where the tap is chosen: in the top's first tree
 # with an H-tree to the slices, a session macro stood balanced at SS and 124 ps after the reference register at FF.
+#
+# With PHYS_MACRO_CLOCK_AT = sibling the macro's own buffer is tapped from the leaf's input net only, so that it is
+# clocked like the leaf's registers at every corner without loading their net. Joined to the leaf net itself, two
+# session macros of 25 fF each on one leaf of 30 registers took that leaf to 83 fF, and the macros stood 105 ps
+# after the reference register at FF.
 proc hang_macro_clocks {stand_ins} {
   if {[info exists ::env(PHYS_MACRO_CLOCK_AT)] && $::env(PHYS_MACRO_CLOCK_AT) eq "leaf"} {
     foreach entry $stand_ins {
@@ -113,6 +118,7 @@ proc hang_macro_clocks {stand_ins} {
     }
     return
   }
+  set tap_levels [expr {[info exists ::env(PHYS_MACRO_CLOCK_AT)] && $::env(PHYS_MACRO_CLOCK_AT) eq "sibling" ? 1 : 4}]
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -125,7 +131,7 @@ proc hang_macro_clocks {stand_ins} {
     set leaf [net_driver $leaf_net]
     set taps {}
     set above [[$leaf findITerm A] getNet]
-    while {$above ne "NULL" && [llength $taps] < 4} {
+    while {$above ne "NULL" && [llength $taps] < $tap_levels} {
       lappend taps $above
       set upper [net_driver $above]
       if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {

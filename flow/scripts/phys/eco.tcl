@@ -7,6 +7,7 @@
 # resized or moved. Cells that the repair left alone keep their places.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hold_repair.tcl
+source [file dirname [info script]]/port_buffers.tcl
 set ::clock_tree_built 1
 load_stage 5_route.odb
 
@@ -50,54 +51,7 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   # measure.
   global_route -start_incremental
 
-  # Ports that meet logic with no buffer between get one beside the pin: an input that drives anything but
-  # buffers and inverters, or an output whose net has another load or a driver of another kind. The scan stitch
-  # joins each chain's last flop straight to its scan_out port, and that flop's output also feeds logic. Clock
-  # ports and ports held by a tie cell are left as they are.
-  set port_buffer BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(PHYS_VT) 0]]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set core [$block getCoreArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set port_buffers 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} {
-      continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      set buffer [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
-      if {[$bterm getIoType] eq "INPUT" ? !$buffer : ([$iterm isOutputSignal] ? !$buffer : 1)} {
-        set bare 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        set bare 0
-      }
-    }
-    if {!$bare} {
-      continue
-    }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location [list $x $y] \
-        -buffer_name port_buffer -net_name port_net
-    } else {
-      insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name port_buffer -net_name port_net
-    }
-    incr port_buffers
-  }
-  utl::report "$port_buffers ports given a buffer"
+  buffer_bare_ports
 
   set_case_analysis 0 [get_ports scan_en]
   repair_design
@@ -117,7 +71,35 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
       lappend held $inst
     }
   }
+  # Keep-outs for new cells along the supply via stacks. On the slice the repair's route stood through three rounds
+  # on M3 beside the stacks from the rails to the M5 straps (x 51.2 um, y 69 to 72 um), where the new cells' pins
+  # crowded the M3 tracks left between the stack pads. PHYS_ECO_KEEPOUT names the strap layer and the clearance in
+  # um on each side of its straps, and the keep-outs last only for this placement.
+  set keepouts {}
+  if {[info exists ::env(PHYS_ECO_KEEPOUT)] && $::env(PHYS_ECO_KEEPOUT) ne ""} {
+    lassign $::env(PHYS_ECO_KEEPOUT) layer clearance
+    set clearance [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+            continue
+          }
+          lappend keepouts [odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [$core yMin] \
+            [expr {[$box xMax] + $clearance}] [$core yMax]]
+        }
+      }
+    }
+    utl::report "[llength $keepouts] keep-outs beside the $layer straps for the new cells"
+  }
   detailed_placement
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -1,10 +1,11 @@
 # Hold repair at the fast corner, alone in its session as sign-off reads it
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold_repair.tcl
 load_stage 3_dpl.odb ff
 
 # A block is closed with more hold margin than the top, because flat timing reads hold inside it a few ps worse
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(PHYS_HOLD_MARGIN)
+repair_hold
 
 detailed_placement
 check_placement -verbose

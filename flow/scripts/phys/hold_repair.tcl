@@ -2,18 +2,34 @@
 #
 # Where an input pin fans out to both short and long paths, hold repair put its delay cells on the pin's own net,
 # in front of the long paths too: the top's request pins reach the session macros' addresses through the hash,
-# and one HB4xp67 of 174 ps at SS on a request pin took the clock tree's setup slack from +0.02 to -174 ps. A level
-# can therefore name nets (PHYS_HOLD_HELD_NETS) that hold repair must leave alone, so that it pads the short paths
-# further on. Registers that take such a net straight in first get a buffer of their own in front of the D pin,
-# whose net the repair may pad. So does each other load with a hold miss and more than PHYS_HOLD_BRANCH_SLACK of
-# setup slack, since a load pin's slack counts only the paths through it: the repair can then pad that branch alone.
-# Hold that the repair then cannot mend without breaking setup stays, to be read in the reports.
+# and one HB4xp67 of 174 ps at SS on a request pin took the clock tree's setup slack from +0.02 to -174 ps. The nets
+# of input ports are therefore left alone, so that the padding goes behind the port's buffer, and a level can name
+# more nets (PHYS_HOLD_HELD_NETS) and load pins whose nets are left alone (PHYS_HOLD_HELD_PINS). Registers that take
+# a held net straight in first get a buffer of their own in front of the D pin, whose net the repair may pad. So
+# does each other load of a held net with a hold miss and more than PHYS_HOLD_BRANCH_SLACK of setup slack, since a
+# load pin's slack counts only the paths through it: the repair can then pad that branch alone. The nets of held
+# pins get no such buffers, since they are the shared ends of the paths. Hold that the repair then cannot mend
+# without breaking setup stays, to be read in the reports.
 proc repair_hold {} {
   set margin $::env(PHYS_HOLD_MARGIN)
   set held {}
-  if {[info exists ::env(PHYS_HOLD_HELD_NETS)] && $::env(PHYS_HOLD_HELD_NETS) ne ""} {
-    set held [get_nets $::env(PHYS_HOLD_HELD_NETS)]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
   }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && \
+        [$bterm getName] ni $clock_ports} {
+      lappend held [get_nets [$net getName]]
+    }
+  }
+  if {[info exists ::env(PHYS_HOLD_HELD_NETS)] && $::env(PHYS_HOLD_HELD_NETS) ne ""} {
+    lappend held {*}[get_nets -quiet $::env(PHYS_HOLD_HELD_NETS)]
+  }
+  set held [lsort -unique $held]
   set buffer BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(PHYS_VT) 0]]
   set isolated 0
   foreach net $held {
@@ -29,12 +45,14 @@ proc repair_hold {} {
       }
     }
   }
-  if {[llength $held] > 0} {
-    utl::report "Hold repair with [llength $held] nets held, $isolated loads given a buffer of their own"
-    set_dont_touch $held
+  set pin_nets {}
+  if {[info exists ::env(PHYS_HOLD_HELD_PINS)] && $::env(PHYS_HOLD_HELD_PINS) ne ""} {
+    set pin_nets [get_nets -quiet -of_objects [get_pins $::env(PHYS_HOLD_HELD_PINS)]]
   }
+  lappend held {*}$pin_nets
+  utl::report "Hold repair with [llength $held] nets held ([llength $pin_nets] at held pins),\
+    $isolated loads given a buffer of their own"
+  set_dont_touch $held
   repair_timing -hold -hold_margin $margin
-  if {[llength $held] > 0} {
-    unset_dont_touch $held
-  }
+  unset_dont_touch $held
 }

@@ -1,5 +1,6 @@
 # Final timing at one corner, on the extracted parasitics, in the functional mode as sign-off reads it
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/spine.tcl
 unset -nocomplain ::env(FREE_SCAN_ENABLE)
 set ::clock_tree_built 1
 set corner $::env(PHYS_REPORT_CORNER)
@@ -18,3 +19,6 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay $check -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final_$corner.rpt
+if {$corner eq "ss" && [info exists ::env(PHYS_SPINE_BLOCK)]} {
+  report_spine_slew $reports/6_final_spine_slew.rpt
+}
