@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
-and the plan. Each row is a fault they showed with a concrete case. Rows 14 to 17 come from a second reading of the
-plan, and row 18 from the review of the plan's changes after the first full pass. The bench runs are named by their
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. Each row is a fault they showed with a concrete case. Rows 14 to 17 come from a second reading of the plan,
+and rows 18 to 21 from the review of the plan's changes after the first full pass. The bench runs are named by their
 ``+test`` plusarg.
 
 .. list-table::
@@ -138,3 +138,35 @@ plan, and row 18 from the review of the plan's changes after the first full pass
        bit pairs, at most 8 key bits a bucket bit, the 2% bar (seen to fail on the hash as first drawn) and the
        interface document's worked example. Run ``sessions`` looks up 24 such hosts and the worked example in each
        table.
+   * - 19
+     - The slice's hold at FF was to be timed with the same 100 ps input slew as its setup at SS. At FF a top cell
+       beside the pin gives 10 to 20 ps, and a BUFx2 into 2.9 fF takes 16.7 ps there against 29.7 ps at 100 ps, so
+       the slice would count 10 to 13 ps of delay that flat timing does not find, more than its 6 ps of extra hold
+       margin.
+     - high
+     - The slice times setup with a BUFx2 into 12 fF beside each data pin (93 to 101 ps at SS) and hold with the
+       BUFx2 alone (5 to 9 ps at FF, below the least the top delivered, 11.7 ps). Its minimum input delay is 20 ps
+       after its registers' mean clock arrival, the least the top gave over four copies at FF (22.9 ps), and no
+       hold cell stands on a slice pin (specification, Slice boundary).
+     - Flat timing at FF on the final netlists and SPEF (``make checks CHECK_STAGE=final``), with the worst path
+       across each slice boundary against the slice's own figure. Not yet run on a top built over a slice of these
+       constraints.
+   * - 20
+     - The address select's own select lines were left out of the hold rule. A select flop at FF has 20 to 25 ps
+       of clock-to-output plus one mux against 50 ps of macro hold, so padding for it on the shared address nets
+       would add 45 to 65 ps to every hash path at SS.
+     - medium
+     - Hold repair leaves the session macros' address nets alone (``PHYS_HOLD_HELD_PINS``), so the select lines,
+       the sweep counter and the key register are padded on their own nets ahead of the select.
+     - Hold and setup reports at the session macros' addresses after each repair (runs/pewsey_dacl_hash.rst: every
+       hold miss at global route comes from a request pin through the hash, none from the select's other inputs).
+       The cells on each address net are not listed yet.
+   * - 21
+     - Spine repeater spacing assumed M5 and M6. The router can put a spine segment on M2 (0.046 kohm/um against
+       0.019 on M5), and a BUFx4 every 100 um then gives about 120 ps at the far end against the 100 ps budget.
+     - medium
+     - The spine's nets are buffered at placement on M2's resistance and capacitance against the 100 ps limit of the
+       slice views, with every other net held for that pass.
+     - Slew report on every net into a slice pin at global route and on the final wires (5_grt_spine_slew.rpt,
+       6_final_spine_slew.rpt): at global route the worst of 668 pins read 79.9 ps (runs/pewsey_dacl_hash.rst). The
+       final report of such a top has not been run yet.

@@ -221,3 +221,23 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (router); signoff drc passes
      - 3,250.0 (signoff)
      - pewsey_dacl_reflow.rst
+   * - Sparse hash, port buffers and spine repeaters at placement, macros on the leaf net (9c50cb4 flow)
+     - top
+     - global route, over the slice of 310fe2b with the 100 ps input limit in its views
+     - +25.6 (global route)
+     - 0
+     - -49.3
+     - 0
+     - -
+     - -
+     - pewsey_dacl_hash.rst
+   * - The same with the session macros on buffers of their own (9c50cb4)
+     - top
+     - global route, as above
+     - +21.6 (global route)
+     - 0
+     - -49.4
+     - 0
+     - -
+     - 65,219 (design area)
+     - pewsey_dacl_hash.rst
