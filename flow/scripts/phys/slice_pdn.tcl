@@ -12,7 +12,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The via stacks from the rails to the M5 straps leave an M3 pad under each strap's centre. Both centres sit on M3
+# tracks (36 nm pitch, 9 nm from the core's edge), 6 tracks apart: with the centres between tracks, the router
+# stood at one spacing or short on M3 beside a VDD stack for dozens of passes.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
