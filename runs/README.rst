@@ -241,3 +241,13 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - -
      - 65,219 (design area)
      - pewsey_dacl_hash.rst
+   * - Boundary budget, port buffers at placement, SLVT, 40 ps margin at global route (9c50cb4)
+     - slice
+     - detailed route, 1 violation beside a VDD via stack from the 19th pass on
+     - +40.25 (global route)
+     - 0
+     - +6.04
+     - 0
+     - 1 (router)
+     - 10,874 (design area)
+     - dacl_slice_boundary.rst
