@@ -374,6 +374,12 @@ pitches the static drop at the slices was 3.2%. The static IR-drop limit of 3% a
 fed at its pins, and 2.0% at the top. For the analysis each ``fakeram7_64x256`` adds 2.5 mW and each
 ``fakeram_256x64`` 1.4 mW.
 
+The slice's M5 straps come in VSS and VDD pairs every 5.4 um, 0.12 um wide and 0.096 um apart, and each has a via
+stack down to its rail every 0.54 um. A stack leaves a 0.090 um pad on M3, whose tracks lie at a 36 nm pitch. Both
+straps' centres are placed on M3 tracks, six tracks apart, so that each pad blocks three tracks and three tracks pass
+between the pads of a pair. With the centres 15 nm and 3 nm off the tracks, each pad blocked four, and the router
+stood at one violation on M3 beside a VDD stack (runs/dacl_slice_boundary.rst).
+
 Test
 ----
 

@@ -39,7 +39,7 @@ Stages
        163 SLVT cells of 17,649
      - no overflow, usage 33.21%; setup +6.37 ps, hold +6.03 ps; design area 10,886 um2
    * - detailed route (5_route)
-     - 1 violation from the 19th pass on, still 1 after the 42nd when this record was written
+     - 1 violation from the 19th pass on, still 1 after the 45th, where the run was stopped by hand
      - no violation after 36 passes
 
 The 40 ps margin at global routing was reached. Setup at global route is 33.9 ps better than in the run of 310fe2b,
