@@ -378,7 +378,9 @@ The slice's M5 straps come in VSS and VDD pairs every 5.4 um, 0.12 um wide and 0
 stack down to its rail every 0.54 um. A stack leaves a 0.090 um pad on M3, whose tracks lie at a 36 nm pitch. Both
 straps' centres are placed on M3 tracks, six tracks apart, so that each pad blocks three tracks and three tracks pass
 between the pads of a pair. With the centres 15 nm and 3 nm off the tracks, each pad blocked four, and the router
-stood at one violation on M3 beside a VDD stack (runs/dacl_slice_boundary.rst).
+stood at one violation on M3 beside a VDD stack. With them on tracks it stood at three beside a VSS stack, where a
+wire ran on the blocked track next to a pad, so the via stacks in the column are still open
+(runs/dacl_slice_boundary.rst).
 
 Test
 ----

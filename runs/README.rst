@@ -251,3 +251,13 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 1 (router)
      - 10,874 (design area)
      - dacl_slice_boundary.rst
+   * - Slice grid with the M5 strap centres on M3 tracks (4d56368)
+     - slice
+     - detailed route, 3 violations beside a VSS via stack from the 16th pass on
+     - -17.8 (global route)
+     - -41.0
+     - +6.02
+     - 0
+     - 3 (router)
+     - -
+     - dacl_slice_boundary.rst

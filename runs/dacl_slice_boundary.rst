@@ -66,8 +66,24 @@ passed, fully used at the markers. The short of the repair round was ``_01469_``
 VDD pad by 3 nm. Signal M3 filled about 80% of the track length around the spot. The 36 nm pitch does not divide the
 straps' offset, and 5.4 um is 150 tracks, so every VDD strap of the slice had the same 15 nm error.
 
-Fix, commit 4d56368: the VSS strap moves 3 nm and the VDD strap stands 6 tracks from it (0.096 um spacing in place of
-0.072), so both pads are centred on tracks. On the new power grid every strap's centre is on an M3 track. That slice
-is being routed as this record is written, so its figures are not in yet.
+Fix tried, commit 4d56368: the VSS strap moves 3 nm and the VDD strap stands 6 tracks from it (0.096 um spacing in
+place of 0.072), so both pads are centred on tracks. On the new power grid every strap's centre is on an M3 track.
+We routed that slice in a work tree of its own (same netlist and flow). It reached global route with setup -17.81 ps
+(TNS -41.0 ps) and hold +6.02 ps. The worst path runs from ``rst_core_n``, whose capturing register is clocked 37 ps
+before the reference register. Its detailed route then stood at 3 violations from the 16th pass to the 42nd, when
+this record was written. All three are at one spot on M3 beside a VSS stack (x 45.684 to 45.702 um, y 72.38 um),
+a metal spacing and two end-of-line rules between VSS and ``net3653``:
+
+::
+
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:VSS net:net3653
+        bbox = (45.6840, 72.3770) - (45.7020, 72.3910) on Layer M3
+
+The wire runs on the track next to the pad (45.693 um), which the pad blocks, between two rows of stacks. So centring
+the pads freed tracks between the straps but did not keep the router off the blocked tracks, where cells under the
+straps need M3 stubs to reach their pins. The next tries are fewer stacks (the slice's drop was 0.39% of its 1.0%
+share, so every other strap or every other rail could do without one), or a keep-out for cells under the straps at
+placement.
 
 Not run: the repair round, the final report and a sign-off run of this slice, and flat timing of a top over it.

@@ -15,8 +15,9 @@ session hash has changed from a CRC-8 to a sparse linear hash (commit 3ccb607, a
 top's address window), and the flow has a boundary budget between the levels, port buffers at placement, spine
 repeaters and a slice grid with its M5 straps on M3 tracks (9c50cb4, 4d56368). These have been run to global route
 only. The slice with the flow of 9c50cb4 reached +40.25 ps of setup and +6.04 ps of hold there and then stood at one
-M3 violation beside a VDD via stack in detailed routing (runs/dacl_slice_boundary.rst), which the grid of 4d56368
-addresses and which has not been routed yet. The top with the sparse hash, over the slice of 310fe2b, reached +21.6
+M3 violation beside a VDD via stack in detailed routing (runs/dacl_slice_boundary.rst). With the grid of 4d56368,
+whose stack pads sit on the M3 tracks, setup at global route was -17.8 ps and the route stood at 3 violations beside
+a VSS stack, so the via stacks in the slice's column are still open. The top with the sparse hash, over the slice of 310fe2b, reached +21.6
 ps of setup at global route, with the worst slice-pin slew at 79.9 ps, but hold at the session macros' addresses is
 -49.4 ps (runs/pewsey_dacl_hash.rst). The figures below name their runs and commits; those of 310fe2b and 3a90c3a
 are of the CRC design and the earlier flow.
@@ -77,8 +78,8 @@ Known weaknesses:
   reads the parasitics first, so the repairs do not see the input budgets as sign-off does
   (runs/pewsey_dacl_hash.rst).
 - The slice's detailed route and its repair round stood at one M3 violation beside the VDD via stacks, whose pads lay
-  15 nm off the M3 tracks. The grid of 4d56368 centres them on tracks and has not been routed yet
-  (runs/dacl_slice_boundary.rst).
+  15 nm off the M3 tracks. With the grid of 4d56368, which centres them on tracks, the route stood at 3 violations
+  beside a VSS stack (runs/dacl_slice_boundary.rst). Fewer stacks or a keep-out for cells under the straps are next.
 - In CI on 9c50cb4 the bench killed 100% of the top's mutants and 96.7% of the slice's, within the bars.
 - Most of the slice's hold buffers after the tree sit on scan links between registers of different gated trees.
 
