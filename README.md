@@ -17,10 +17,10 @@ repeaters and a slice grid with its M5 straps on M3 tracks (9c50cb4, 4d56368). T
 only. The slice with the flow of 9c50cb4 reached +40.25 ps of setup and +6.04 ps of hold there and then stood at one
 M3 violation beside a VDD via stack in detailed routing (runs/dacl_slice_boundary.rst). With the grid of 4d56368,
 whose stack pads sit on the M3 tracks, setup at global route was -17.8 ps and the route stood at 3 violations beside
-a VSS stack, so the via stacks in the slice's column are still open. The top with the sparse hash, over the slice of 310fe2b, reached +21.6
-ps of setup at global route, with the worst slice-pin slew at 79.9 ps, but hold at the session macros' addresses is
--49.4 ps (runs/pewsey_dacl_hash.rst). The figures below name their runs and commits; those of 310fe2b and 3a90c3a
-are of the CRC design and the earlier flow.
+a VSS stack, so the via stacks in the slice's column are still open. The top with the sparse hash, over the slice of
+310fe2b, reached +21.6 ps of setup at global route, with the worst slice-pin slew at 79.9 ps, but hold at the session
+macros' addresses is -49.4 ps (runs/pewsey_dacl_hash.rst). The figures below name their runs and commits; those of
+310fe2b and 3a90c3a are of the CRC design and the earlier flow.
 
 ## Targets and results
 
