@@ -96,9 +96,10 @@ $(SLICE_PHYS)/%: export PHYS_MACRO_LEFS = $(PHYS_PLATFORM)/lef/fakeram7_64x256.l
 $(SLICE_PHYS)/%: export PHYS_MACRO_LIBS = $(PHYS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 $(SLICE_PHYS)/%: export PHYS_SCAN_CHAINS = clk_core clk_core clk_core clk_core
 $(SLICE_PHYS)/%: export PHYS_SCAN_EXCLUDE =
-# The slice's cells fill 48% of its free area. At a placement density of 0.65 the placer packed the command and key
-# registers at 80% in the north-east corner below their pins while the south column stayed sparse, and detailed
-# routing failed there; 0.55 spreads them.
+# At a placement density of 0.65 the placer packed the command and key registers at 80% in the north-east corner
+# below their pins while the south column stayed sparse, and detailed routing failed there. The placer raises any
+# density below what the cells need of the free area to a uniform figure: 0.55 became 0.64 without the keep-outs
+# over the M5 straps (below) and 0.72 with them, which take 13% of the rows beside the banks.
 $(SLICE_PHYS)/%: export PHYS_DENSITY = 0.55
 $(SLICE_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M6
 $(SLICE_PHYS)/%: export PHYS_HOLD_MARGIN = 6
@@ -114,6 +115,10 @@ $(SLICE_PHYS)/%: export PHYS_VIEW_INPUT_SLEW = 100
 # The repair's new cells keep 0.5 um clear of the M5 straps, whose via stacks from the rails left its detailed route
 # stuck on M3 in the lane column (runs/dacl_slice_eco.rst)
 $(SLICE_PHYS)/%: export PHYS_ECO_KEEPOUT = M5 0.5
+# No cell under the M5 strap pairs and their via stacks, 0.108 um (two sites) clear on each side: with cells among
+# the stacks' M3 pads the detailed route stood at one to three violations beside a stack in the lane column for
+# dozens of passes, with the strap centres off the M3 tracks and on them alike (runs/dacl_slice_boundary.rst)
+$(SLICE_PHYS)/%: export PHYS_STRAP_KEEPOUT = M5 0.108
 $(SLICE_PHYS)/%: export PHYS_VIEW_SOURCE = 3_place.odb
 $(SLICE_PHYS)/%: export PHYS_VIEW_SDC = constraints/dacl_slice.views.sdc
 
@@ -175,7 +180,7 @@ $(SLICE_PHYS)/2_macros.odb: $(PHYS_SCRIPTS)/slice_macros.tcl $(PHYS_SCRIPTS)/hol
 $(SLICE_PHYS)/2_pins.odb: $(PHYS_SCRIPTS)/slice_pins.tcl $(PHYS_SCRIPTS)/edge_pins.tcl $(SLICE_PHYS)/2_macros.odb
 	$(phys_stage)
 
-$(SLICE_PHYS)/2_pdn.odb: $(PHYS_SCRIPTS)/slice_pdn.tcl $(SLICE_PHYS)/2_pins.odb
+$(SLICE_PHYS)/2_pdn.odb: $(PHYS_SCRIPTS)/slice_pdn.tcl $(PHYS_SCRIPTS)/keepouts.tcl $(SLICE_PHYS)/2_pins.odb
 	$(phys_stage)
 
 # Top floorplan

@@ -23,11 +23,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Drivers and loads
-# The top drives every data input with at most 100 ps of slew at SS, which setup assumes: a BUFx2 into 12 fF of
-# wire beside the pin gives that. Hold sees the BUFx2 alone, about 10 ps at FF, the least that the top delivers.
-# The clock port gets no driver, since write_timing_model would add its delay to every arc.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load -max -wire_load 12 [all_inputs -no_clocks]
+# No input has a driving cell here: write_timing_model counts a port's driver into each of its arcs, which would
+# put the BUFx2's delay into the slice's input timing on top of the top's own drivers. The views state the top's
+# slew budget instead, as a 100 ps max_transition on every data input (flow/scripts/phys/views.tcl).
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers, once the tree is built.

@@ -30,10 +30,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Drivers and loads
-# The timing views leave the clock pins undriven, since write_timing_model would add the driver's delay to every arc
-if {[info exists ::timing_views]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# The timing views leave every input undriven, since write_timing_model would add the driver's delay to every arc
+if {![info exists ::timing_views]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]

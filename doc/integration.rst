@@ -35,7 +35,7 @@ Views
      - ``pewsey_dacl.{func,shift}.sdc``
      - ``dacl_slice.{func,shift}.sdc``
 
-The timing views are written in one OpenROAD session per corner, from an SDC without a driving cell on the clock,
+The timing views are written in one OpenROAD session per corner, from an SDC without a driving cell on any input,
 because a session with several corners loaded gives the fast view the slow clock-to-output and hides hold misses
 one level up. Figures that rest on the fakeram macros, which have a single typical view, are estimates, and their
 delays carry a 10% derate in every corner.

@@ -65,12 +65,14 @@ build/phys/%/5_route.spef: $(PHYS_SCRIPTS)/extract.tcl build/phys/%/5_route.odb
 		exit $${PIPESTATUS[0]}
 
 build/phys/%/5_eco.odb: $(PHYS_SCRIPTS)/eco.tcl $(PHYS_SCRIPTS)/hold_repair.tcl $(PHYS_SCRIPTS)/port_buffers.tcl \
+		$(PHYS_SCRIPTS)/keepouts.tcl \
 		$(PHYS_SCRIPTS)/route_check.tcl \
 		build/phys/%/5_route.odb build/phys/%/5_route.spef
 	$(call route_stage,$(ROUTE_OPENROAD),5_eco)
 
 # Fill and the final database, written before any extraction
-build/phys/%/6_final.odb build/phys/%/6_final.def &: $(PHYS_SCRIPTS)/finish.tcl build/phys/%/5_eco.odb
+build/phys/%/6_final.odb build/phys/%/6_final.def &: $(PHYS_SCRIPTS)/finish.tcl $(PHYS_SCRIPTS)/keepouts.tcl \
+		build/phys/%/5_eco.odb
 	$(call route_stage,$(PHYS_OPENROAD),6_final)
 
 # Netlist and parasitics

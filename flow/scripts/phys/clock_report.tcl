@@ -5,7 +5,7 @@ source [file dirname [info script]]/load.tcl
 set corner $::env(PHYS_REPORT_CORNER)
 set stage $::env(PHYS_REPORT_STAGE)
 set ::clock_tree_built 1
-load_stage $stage.odb $corner
+load_stage $stage.odb $corner 0
 set spef $results/${stage}_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -13,6 +13,7 @@ if {[file exists $spef]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+read_stage_sdc
 
 # Slices placed under the top add their own insertion delay, which their clock reports record
 set block [ord::get_db_block]

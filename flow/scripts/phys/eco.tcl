@@ -8,8 +8,9 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hold_repair.tcl
 source [file dirname [info script]]/port_buffers.tcl
+source [file dirname [info script]]/keepouts.tcl
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 5_route.odb {ss ff} 0
 
 set reports $results/reports
 file mkdir $reports
@@ -21,6 +22,7 @@ set block [ord::get_db_block]
 # slice the new routes then missed setup by 30 ps where the repair had seen +1.3 ps.
 estimate_parasitics -placement
 read_spef $results/5_route.spef
+read_stage_sdc
 
 proc report_slack {label} {
   set_case_analysis 0 [get_ports scan_en]
@@ -78,22 +80,7 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   set keepouts {}
   if {[info exists ::env(PHYS_ECO_KEEPOUT)] && $::env(PHYS_ECO_KEEPOUT) ne ""} {
     lassign $::env(PHYS_ECO_KEEPOUT) layer clearance
-    set clearance [expr {round($clearance * [$block getDbUnitsPerMicron])}]
-    set core [$block getCoreArea]
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} {
-        continue
-      }
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
-            continue
-          }
-          lappend keepouts [odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [$core yMin] \
-            [expr {[$box xMax] + $clearance}] [$core yMax]]
-        }
-      }
-    }
+    set keepouts [strap_keepouts $layer $clearance]
     utl::report "[llength $keepouts] keep-outs beside the $layer straps for the new cells"
   }
   detailed_placement

@@ -1,5 +1,6 @@
 # Fill, supply connections and the final database
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/keepouts.tcl
 set ::clock_tree_built 1
 load_stage 5_eco.odb ss
 
@@ -13,6 +14,8 @@ foreach vt $::env(PHYS_VT) {
     lappend fill ${name}[string map {VT ""} $vt]
   }
 }
+# The keep-outs over the straps go first, so that the fill closes the rows under them
+utl::report "[remove_strap_keepouts] strap keep-outs removed before the fill"
 filler_placement $fill
 check_placement -verbose
 

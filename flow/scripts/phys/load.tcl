@@ -52,9 +52,19 @@ proc read_design {} {
   link_design $::env(PHYS_DESIGN)
 }
 
-proc stage_settings {} {
-  global platform
+# The SDC's port budgets count from the registers' mean clock arrival, which the signoff SDC helper picks on the
+# parasitics loaded when the SDC is read. Stages after the tree therefore load without it (sdc 0), set their
+# parasitics and then call read_stage_sdc, as sign-off reads parasitics ahead of the constraints: read on no wires
+# at all, the top's reference register lay 114.6 ps before the session macros' clock at FF.
+proc read_stage_sdc {} {
   read_sdc $::env(PHYS_SDC)
+}
+
+proc stage_settings {{sdc 1}} {
+  global platform
+  if {$sdc} {
+    read_stage_sdc
+  }
   source $platform/setRC.tcl
   set_routing_layers -signal $::env(PHYS_SIGNAL_LAYERS)
 
@@ -62,9 +72,9 @@ proc stage_settings {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
 }
 
-proc load_stage {odb {corners {ss ff}}} {
+proc load_stage {odb {corners {ss ff}} {sdc 1}} {
   global results
   read_libraries $corners
   read_db $results/$odb
-  stage_settings
+  stage_settings $sdc
 }

@@ -3,11 +3,13 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hold_repair.tcl
 
 # Port budgets count from the registers' mean clock arrival once the tree is built, so the SDC is read with the
-# tree in place. Both corners are loaded, so that hold repair at the fast one keeps the slow one's setup.
+# tree in place and its wires estimated. Both corners are loaded, so that hold repair at the fast one keeps the slow
+# one's setup.
 set ::clock_tree_built 1
-load_stage 4_1_cts.odb
+load_stage 4_1_cts.odb {ss ff} 0
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_stage_sdc
 
 # Setup in the functional mode as sign-off reads it, with scan_en at 0
 set_case_analysis 0 [get_ports scan_en]

@@ -1,5 +1,6 @@
 # Slice power grid, with its supply pins on M6
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/keepouts.tcl
 load_stage 2_pins.odb
 
 # Supply nets
@@ -28,5 +29,12 @@ add_pdn_connect -grid banks -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# No cell under the M5 straps and their via stacks (keepouts.tcl). PHYS_STRAP_KEEPOUT names the layer and the
+# clearance in um on each side; the keep-outs stay until the rows are filled.
+if {[info exists ::env(PHYS_STRAP_KEEPOUT)] && $::env(PHYS_STRAP_KEEPOUT) ne ""} {
+  lassign $::env(PHYS_STRAP_KEEPOUT) layer clearance
+  utl::report "[llength [strap_keepouts $layer $clearance]] placement keep-outs over the $layer straps"
+}
 
 write_db $results/2_pdn.odb

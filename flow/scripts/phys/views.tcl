@@ -2,7 +2,7 @@
 source [file dirname [info script]]/load.tcl
 
 # With several corners loaded, write_timing_model gives the fast view the slow clock-to-output, so each view has a
-# session of its own. The views' SDC puts no driving cell on the clock, whose delay would go into every arc.
+# session of its own. The views' SDC puts no driving cell on any input, whose delay would go into every arc.
 set corner $::env(PHYS_VIEW_CORNER)
 set name [dict get {ss slow tt typ ff fast} $corner]
 set ::clock_tree_built 1
