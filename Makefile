@@ -158,6 +158,8 @@ $(TOP_PHYS)/%: export PHYS_HOLD_HELD_NETS = req_data* req_valid port_net*
 # The session macros' address nets are shared by the hash's long paths, so hold padding goes on the select's other
 # inputs and its select lines, ahead of the select
 $(TOP_PHYS)/%: export PHYS_HOLD_HELD_PINS = *u_ways.g_pair.u_ram/addr_in*
+# and the whole hash and select ahead of them, so that each request pin's path is padded on its own branch
+$(TOP_PHYS)/%: export PHYS_HOLD_CONE_PINS = *u_ways.g_pair.u_ram/addr_in*
 # Spine repeaters at placement, on the resistance of M2, the most resistive layer the router may give the spine
 $(TOP_PHYS)/%: export PHYS_SPINE_LAYER = M2
 $(TOP_PHYS)/%: export PHYS_SPINE_BLOCK = dacl_slice

@@ -6,6 +6,7 @@ ROUTE_OPENROAD = openroad -threads 8 -exit -no_init
 ROUTE_KLAYOUT = klayout
 ROUTE_TIME = /usr/bin/time -f "elapsed %e s, peak memory %M kB"
 HANDOFF = build/handoff
+PHYS_NORTH_PINS_FILE = flow/pins/north.txt
 
 # Stage outputs stay, so that a run restarts from the stage that changed
 .PRECIOUS: build/phys/%/4_1_cts.odb build/phys/%/4_cts.odb build/phys/%/5_grt.odb build/phys/%/5_route.odb \
@@ -135,7 +136,7 @@ build/phys/%/6_final_fast.lib: $(PHYS_SCRIPTS)/views.tcl build/phys/%/6_final_ff
 	PHYS_VIEW_CORNER=ff $(PHYS_OPENROAD) $< 2>&1 | tee build/phys/$*/logs/6_views_ff.log; exit $${PIPESTATUS[0]}
 
 # Hand-off: GDS, abstract, timing views, netlist, parasitics and constraints of each level under its own name
-HANDOFF_VIEWS = .gds .lef _slow.lib _typ.lib _fast.lib .v _ss.spef _ff.spef .func.sdc .shift.sdc
+HANDOFF_VIEWS = .gds .lef _slow.lib _typ.lib _fast.lib .v _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc
 
 define handoff_level
 $(HANDOFF)/$(1)/$(1)%: build/phys/$(1)/6_final%
@@ -151,7 +152,13 @@ $(eval $(call handoff_level,pewsey_dacl))
 
 handoff-slice: $(addprefix $(HANDOFF)/dacl_slice/dacl_slice,$(HANDOFF_VIEWS))
 
-handoff-top: $(addprefix $(HANDOFF)/pewsey_dacl/pewsey_dacl,$(HANDOFF_VIEWS))
+# The north edge's pin order, west to east, for the parser and the policer
+$(HANDOFF)/pewsey_dacl/pewsey_dacl_north_pins.txt: $(PHYS_NORTH_PINS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-top: $(addprefix $(HANDOFF)/pewsey_dacl/pewsey_dacl,$(HANDOFF_VIEWS)) \
+	$(HANDOFF)/pewsey_dacl/pewsey_dacl_north_pins.txt
 
 handoff: handoff-slice handoff-top
 

@@ -5,6 +5,12 @@ source [file dirname [info script]]/spine.tcl
 set ::clock_tree_built 1
 load_stage 4_cts.odb {ss ff} 0
 
+# The router tells clock nets by the timer's clocks, so the SDC is read before routing, on the tree's estimated
+# wires (load.tcl, read_stage_sdc)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_stage_sdc
+
 set reports $results/reports
 file mkdir $reports
 
@@ -45,8 +51,6 @@ proc reroute {} {
 # the routed database starts near closure.
 set setup_margin [expr {[info exists ::env(PHYS_GRT_SETUP_MARGIN)] ? $::env(PHYS_GRT_SETUP_MARGIN) : 25}]
 estimate_parasitics -global_routing
-# The constraints are read on the routed estimate (load.tcl, read_stage_sdc)
-read_stage_sdc
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 reroute

@@ -50,8 +50,46 @@ proc repair_hold {} {
     set pin_nets [get_nets -quiet -of_objects [get_pins $::env(PHYS_HOLD_HELD_PINS)]]
   }
   lappend held {*}$pin_nets
-  utl::report "Hold repair with [llength $held] nets held ([llength $pin_nets] at held pins),\
-    $isolated loads given a buffer of their own"
+
+  # Held cones
+  # The repair padded the session hash's shared XOR nets for the short paths, which lengthened the long paths
+  # through them as well: at the top's global route the longest request path to a session macro's address carried
+  # three hold buffers inside the hash and had 30 ps of setup left, while hold missed by 31 ps. Every net in the
+  # combinational fan-in of PHYS_HOLD_CONE_PINS is therefore held too, back to the registers, the input ports and
+  # the buffers that the loop above put on single loads, whose nets stay free for the padding.
+  set cone_nets {}
+  if {[info exists ::env(PHYS_HOLD_CONE_PINS)] && $::env(PHYS_HOLD_CONE_PINS) ne ""} {
+    set visited [dict create]
+    set pending [lmap pin [get_pins $::env(PHYS_HOLD_CONE_PINS)] {sta::sta_to_db_pin $pin}]
+    while {[llength $pending] > 0} {
+      set iterm [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match hold_isolate_* [$inst getName]]} {
+        continue
+      }
+      lappend cone_nets [get_nets [$net getName]]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  lappend held {*}$cone_nets
+  set held [lsort -unique $held]
+  utl::report "Hold repair with [llength $held] nets held ([llength $pin_nets] at held pins,\
+    [llength $cone_nets] in held cones), $isolated loads given a buffer of their own"
   set_dont_touch $held
   repair_timing -hold -hold_margin $margin
   unset_dont_touch $held

@@ -88,6 +88,89 @@ clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable
   -sink_clustering_max_diameter 25
 hang_macro_clocks $stand_ins
 
+# Registers on branch nets
+# The global router and the parasitic estimate take a clock net with any register or macro pin on it for a leaf,
+# which goes on the signal layers with the signal wire model. One register on a level-2 net of 127 x 56 um put that
+# net on M2 and M3, and the session macros at its far end 137 ps after the reference register at FF. Such a
+# register joins the nearest leaf of its branch.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [$master getName]] && ![string match clkbuf_macro_* [[$iterm getInst] getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach sink [$output getITerms] {
+        if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+          lappend leaves [$iterm getInst]
+          break
+        }
+      }
+    }
+  }
+  if {[llength $registers] == 0 || [llength $leaves] < 2} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $leaf $distance]
+      }
+    }
+    set leaf [lindex $nearest 0]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+    utl::report [format "%s moves from the branch net %s to the leaf %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$leaf getName] [expr {double([lindex $nearest 1]) / $dbu}]]
+  }
+}
+
+# Session macros' branch
+# The macros' own buffers hung at the far end of a level-2 net of 127 x 56 um with 20 loads. Its wire delay is the
+# same at every corner, while the registers' latency scales with their cells, so the macros stood 45 ps before the
+# reference register at SS and 94 ps after it at FF, and the request paths' hold padding no longer fitted under their
+# setup. The macro buffers therefore get a driver of their own beside them, on the net one level up.
+set macro_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]]} {
+    lappend macro_buffers $inst
+  }
+}
+if {[llength $macro_buffers] > 0} {
+  set branch_input [[[lindex $macro_buffers 0] findITerm A] getNet]
+  set upper [net_driver $branch_input]
+  set upper_net [[$upper findITerm A] getNet]
+  set xs [lmap inst $macro_buffers {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $macro_buffers {lindex [$inst getLocation] 1}]
+  set branch [odb::dbInst_create $block [[lindex $macro_buffers 0] getMaster] clkbuf_macro_branch]
+  $branch setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block clkbuf_macro_branch_net]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $upper_net
+  [$branch findITerm Y] connect $branch_net
+  foreach inst $macro_buffers {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $branch_net
+  }
+  utl::report "[llength $macro_buffers] session macro buffers driven by clkbuf_macro_branch from [$upper_net getName]"
+}
+
 # The tree's roots come off the port's net, to hang on the trunk's tap. The builder's wire buffers from the pin
 # to its root (the first net with more than one load) go, since the trunk takes their place.
 set tree_roots {}
