@@ -34,5 +34,8 @@ set outside [at_mean_arrival clk_core]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# The top's registers and spine drive the command inputs in shift as in function, at least 20 ps after the slice's
+# mean clock arrival at FF
+set_input_delay {*}$outside -min 20 [get_ports {cmd_* reg_valid reg_word reg_wdata rst_core_n}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -69,7 +69,17 @@ build/phys/%/5_eco.odb: $(PHYS_SCRIPTS)/eco.tcl $(PHYS_SCRIPTS)/hold_repair.tcl 
 		$(PHYS_SCRIPTS)/keepouts.tcl \
 		$(PHYS_SCRIPTS)/route_check.tcl \
 		build/phys/%/5_route.odb build/phys/%/5_route.spef
-	$(call route_stage,$(ROUTE_OPENROAD),5_eco)
+	@mkdir -p $(@D)/logs
+	@# A route that stopped at a pin without an access point (FLW-0074) resumes in a new session, three times at most
+	log=$(@D)/logs/5_eco.log; \
+	PHYS_ECO_LOG=$$log $(ROUTE_TIME) $(ROUTE_OPENROAD) $< 2>&1 | tee $$log; status=$${PIPESTATUS[0]}; \
+	for attempt in 1 2 3; do \
+		grep -q "FLW-0074" $$log || break; \
+		log=$(@D)/logs/5_eco_resume$$attempt.log; \
+		PHYS_ECO_RESUME=1 PHYS_ECO_LOG=$$log $(ROUTE_TIME) $(ROUTE_OPENROAD) $< 2>&1 | tee $$log; \
+		status=$${PIPESTATUS[0]}; \
+	done; \
+	exit $$status
 
 # Fill and the final database, written before any extraction
 build/phys/%/6_final.odb build/phys/%/6_final.def &: $(PHYS_SCRIPTS)/finish.tcl $(PHYS_SCRIPTS)/keepouts.tcl \

@@ -62,6 +62,11 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
+name = ["cmd_*", "reg_valid", "reg_word", "reg_wdata", "rst_core_n"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]

@@ -10,19 +10,14 @@ source [file dirname [info script]]/hold_repair.tcl
 source [file dirname [info script]]/port_buffers.tcl
 source [file dirname [info script]]/keepouts.tcl
 set ::clock_tree_built 1
-load_stage 5_route.odb {ss ff} 0
+# A detailed route that stopped at a pin without an access point goes on in a new session, from the database that
+# it wrote then (PHYS_ECO_RESUME)
+set resume [expr {[info exists ::env(PHYS_ECO_RESUME)] && $::env(PHYS_ECO_RESUME)}]
+load_stage [expr {$resume ? "5_eco_resume.odb" : "5_route.odb"}] {ss ff} 0
 
 set reports $results/reports
 file mkdir $reports
 set block [ord::get_db_block]
-
-# Parasitics of the routed wires, extracted in a session of their own (extract.tcl). The kit has one set of
-# extraction rules, so both corners read the same file. The placement estimate goes first, so that nets which the
-# repair makes or changes get one: without it the resizer timed them with no wire at all (EST-0027), and on the
-# slice the new routes then missed setup by 30 ps where the repair had seen +1.3 ps.
-estimate_parasitics -placement
-read_spef $results/5_route.spef
-read_stage_sdc
 
 proc report_slack {label} {
   set_case_analysis 0 [get_ports scan_en]
@@ -33,100 +28,112 @@ proc report_slack {label} {
   utl::report "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   unset_case_analysis [get_ports scan_en]
 }
-report_slack "Routed"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_eco_in_setup.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_in_electrical.rpt
+if {!$resume} {
+  # Parasitics of the routed wires, extracted in a session of their own (extract.tcl). The kit has one set of
+  # extraction rules, so both corners read the same file. The placement estimate goes first, so that nets which the
+  # repair makes or changes get one: without it the resizer timed them with no wire at all (EST-0027), and on the
+  # slice the new routes then missed setup by 30 ps where the repair had seen +1.3 ps.
+  estimate_parasitics -placement
+  read_spef $results/5_route.spef
+  read_stage_sdc
+
+  report_slack "Routed"
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_eco_in_setup.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_in_electrical.rpt
+}
 
 # A level may leave the repair out (PHYS_ECO = 0): the routed database then goes on unchanged, with the reports above.
 if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   utl::report "The repair is left out at this level; the routed database goes on unchanged."
   write_db $results/5_eco.odb
 } else {
-  # Every cell's master and place before the repair
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-
-  # The repair, as at global routing: setup in the functional mode with scan_en at 0, hold with scan_en free. Its
-  # figures rest on placement estimates for the nets it touches; the final report, on the new routes, is the
-  # measure.
-  global_route -start_incremental
-
-  buffer_bare_ports
-
-  set_case_analysis 0 [get_ports scan_en]
-  repair_design
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
-  unset_case_analysis [get_ports scan_en]
-  repair_hold
-
-  # Legal places for new and resized cells, with every unchanged cell held where it is
-  set changed {}
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+  if {!$resume} {
+    # Every cell's master and place before the repair
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-  }
-  # Keep-outs for new cells along the supply via stacks. On the slice the repair's route stood through three rounds
-  # on M3 beside the stacks from the rails to the M5 straps (x 51.2 um, y 69 to 72 um), where the new cells' pins
-  # crowded the M3 tracks left between the stack pads. PHYS_ECO_KEEPOUT names the strap layer and the clearance in
-  # um on each side of its straps, and the keep-outs last only for this placement.
-  set keepouts {}
-  if {[info exists ::env(PHYS_ECO_KEEPOUT)] && $::env(PHYS_ECO_KEEPOUT) ne ""} {
-    lassign $::env(PHYS_ECO_KEEPOUT) layer clearance
-    set keepouts [strap_keepouts $layer $clearance]
-    utl::report "[llength $keepouts] keep-outs beside the $layer straps for the new cells"
-  }
-  detailed_placement
-  foreach blockage $keepouts {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
-  # Cells that the placement moved count as changed too
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
-        ([lindex [dict get $before $name] 1] ne [$inst getLocation] || \
-        [lindex [dict get $before $name] 2] ne [$inst getOrient])} {
-      lappend changed $inst
+    # The repair, as at global routing: setup in the functional mode with scan_en at 0, hold with scan_en free. Its
+    # figures rest on placement estimates for the nets it touches; the final report, on the new routes, is the
+    # measure.
+    global_route -start_incremental
+
+    buffer_bare_ports
+
+    set_case_analysis 0 [get_ports scan_en]
+    repair_design
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_hold
+
+    # Legal places for new and resized cells, with every unchanged cell held where it is
+    set changed {}
+    set held {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
     }
-  }
+    # Keep-outs for new cells along the supply via stacks. On the slice the repair's route stood through three rounds
+    # on M3 beside the stacks from the rails to the M5 straps (x 51.2 um, y 69 to 72 um), where the new cells' pins
+    # crowded the M3 tracks left between the stack pads. PHYS_ECO_KEEPOUT names the strap layer and the clearance in
+    # um on each side of its straps, and the keep-outs last only for this placement.
+    set keepouts {}
+    if {[info exists ::env(PHYS_ECO_KEEPOUT)] && $::env(PHYS_ECO_KEEPOUT) ne ""} {
+      lassign $::env(PHYS_ECO_KEEPOUT) layer clearance
+      set keepouts [strap_keepouts $layer $clearance]
+      utl::report "[llength $keepouts] keep-outs beside the $layer straps for the new cells"
+    }
+    detailed_placement
+    foreach blockage $keepouts {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-  # Nets whose pins changed lose their wires and are routed again
-  set rerouted {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
-        dict set rerouted [$net getName] 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
+    # Cells that the placement moved count as changed too
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+          ([lindex [dict get $before $name] 1] ne [$inst getLocation] || \
+          [lindex [dict get $before $name] 2] ne [$inst getOrient])} {
+        lappend changed $inst
+      }
+    }
+
+    # Nets whose pins changed lose their wires and are routed again
+    set rerouted {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+          dict set rerouted [$net getName] 1
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
         }
       }
     }
-  }
-  # A removed cell would leave wires that end at no pin. The repair here only adds and resizes cells, since setup
-  # repair skips buffer removal; anything else stops the stage.
-  foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} {
-      utl::error FLW 60 "The repair removed $name, whose nets this stage does not route again."
+    # A removed cell would leave wires that end at no pin. The repair here only adds and resizes cells, since setup
+    # repair skips buffer removal; anything else stops the stage.
+    foreach name [dict keys $before] {
+      if {[$block findInst $name] eq "NULL"} {
+        utl::error FLW 60 "The repair removed $name, whose nets this stage does not route again."
+      }
     }
-  }
-  utl::report "[llength $changed] cells changed, [dict size $rerouted] nets routed again"
-  global_route -end_incremental
+    utl::report "[llength $changed] cells changed, [dict size $rerouted] nets routed again"
+    global_route -end_incremental
 
-  report_design_area
+    report_design_area
+  }
 
   # Detailed route of the changed nets; the router keeps the others' wires. The router can stand at a violation
   # between an untouched net and a supply strap for dozens of passes (one metal spacing on the slice, from the 20th
@@ -134,8 +141,38 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   # then lose their wires and are routed afresh in the next round.
   set passes $::env(PHYS_ECO_ROUTE_PASSES)
   for {set round 1} {$round <= 3} {incr round} {
-    detailed_route -output_drc $reports/5_eco_drc.rpt -output_maze $results/logs/5_eco_maze.log \
-      -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1
+    # The router can stop at a pin that it finds no access point for (DRT-1231), on a cell that the repair did not
+    # touch. A second route in the same session then stood at 774 violations, so that cell's nets lose their wires,
+    # the database is written, and the recipe starts a new session from it (FLW-0074). The pin's name is only in the
+    # log, whose name the recipe passes on.
+    if {[catch {detailed_route -output_drc $reports/5_eco_drc.rpt -output_maze $results/logs/5_eco_maze.log \
+        -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1} message]} {
+      set handle [open $::env(PHYS_ECO_LOG)]
+      set log [read $handle]
+      close $handle
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+      if {[llength $pins] == 0} {
+        utl::error FLW 72 "Detailed route of the repair stopped: $message"
+      }
+      set pin [lindex $pins end]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 73 "Detailed route of the repair stopped at $pin, which names no instance."
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      write_db $results/5_eco_resume.odb
+      utl::error FLW 74 "No access point at $pin: the nets of [$inst getName] lost their wires, and the route resumes\
+        from 5_eco_resume.odb."
+    }
     set handle [open $reports/5_eco_drc.rpt]
     set report [read $handle]
     close $handle

@@ -59,12 +59,20 @@ for lef in args.lef:
         block = re.search(r"CLASS BLOCK", body) is not None
         if size:
             sizes[name] = (float(size.group(1)), float(size.group(2)), block)
+# Fill and tap cells on a layer of their own, drawn faintly, so that the logic stands out
 cell_layer = layout.layer(db.LayerInfo(210, 0, "CELLS"))
 macro_layer = layout.layer(db.LayerInfo(211, 0, "MACROS"))
+fill_layer = layout.layer(db.LayerInfo(212, 0, "FILL"))
 for cell in layout.each_cell():
     if cell.name in sizes:
         width, height, block = sizes[cell.name]
-        cell.shapes(macro_layer if block else cell_layer).insert(db.DBox(0, 0, width, height))
+        if block:
+            layer = macro_layer
+        elif cell.name.startswith(("FILLER", "TAPCELL", "DECAP")):
+            layer = fill_layer
+        else:
+            layer = cell_layer
+        cell.shapes(layer).insert(db.DBox(0, 0, width, height))
 
 
 def show(names, frame, fill, dither=0, width=1):
@@ -86,6 +94,7 @@ def show(names, frame, fill, dither=0, width=1):
 # Cells, then the straps or wires above them, then the pins
 show("OUTLINE", 0x404040, 0xffffff, 1)
 if args.routing is None:
+    show("FILL", 0xf0f0f0, 0xf4f4f4, 0)
     show("CELLS", 0x7090b8, 0xb8cce4, 0)
 show("MACROS", 0x303030, 0x909090, 0, 2)
 show("BLOCKAGE", 0xe0a040, 0xe0a040, 1)
