@@ -99,7 +99,7 @@ $(SLICE_PHYS)/%: export PHYS_SCAN_EXCLUDE =
 # At a placement density of 0.65 the placer packed the command and key registers at 80% in the north-east corner
 # below their pins while the south column stayed sparse, and detailed routing failed there. The placer raises any
 # density below what the cells need of the free area to a uniform figure: 0.55 became 0.64 without the keep-outs
-# over the M5 straps (below) and 0.72 with them, which take 13% of the rows beside the banks.
+# over the M5 straps (below) and 0.72 with them.
 $(SLICE_PHYS)/%: export PHYS_DENSITY = 0.55
 $(SLICE_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M6
 $(SLICE_PHYS)/%: export PHYS_HOLD_MARGIN = 6
@@ -168,6 +168,11 @@ $(TOP_PHYS)/%: export PHYS_SPINE_CLOCK_PIN = clk_core
 $(TOP_PHYS)/%: export PHYS_CLOCK_LEAF_SLEW = 70
 $(TOP_PHYS)/%: export PHYS_SIGNAL_LAYERS = M2-M7
 $(TOP_PHYS)/%: export PHYS_HOLD_MARGIN = 0
+# The repair round after routing repairs to 10 ps of setup and 10% of slew and capacitance. The slice's round with
+# these margins changed more cells and its detailed route did not settle (runs/dacl_slice_keepout.rst), so the slice
+# repairs to the limits.
+$(TOP_PHYS)/%: export PHYS_ECO_SETUP_MARGIN = 10
+$(TOP_PHYS)/%: export PHYS_ECO_SLEW_MARGIN = 10
 $(TOP_PHYS)/%: PHYS_IMAGE_STRAPS = M8 M9
 
 # Slice floorplan

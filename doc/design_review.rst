@@ -170,3 +170,59 @@ and rows 18 to 21 from the review of the plan's changes after the first full pas
      - Slew report on every net into a slice pin at global route and on the final wires (5_grt_spine_slew.rpt,
        6_final_spine_slew.rpt): at global route the worst of 668 pins read 79.9 ps (runs/pewsey_dacl_hash.rst). The
        final report of such a top has not been run yet.
+
+Closure items
+-------------
+
+The first full pass left four classes of miss, each closed or followed here with the run that covers it. Two further
+weaknesses were found while the interface document's table of requests that meet was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Miss or weakness
+     - Severity
+     - Fix
+     - Covered by, and state
+   * - 22
+     - Session macros' address window: setup -29.8 ps at SS and hold -11.1 ps at FF (3a90c3a).
+     - high
+     - Sparse hash (row 18). The tree stages read the SDC on estimated wires. No register on a branch net of the
+       tree, and the session macros' buffers on a driver of their own. The hash and select are held for hold
+       repair, so each request path is padded on its own branch.
+     - runs/pewsey_dacl_macro_clock.rst: at global route the address window is +27.9 to +30.8 ps of setup and -1.5
+       to +3.7 ps of hold, where it was -69.4 ps of hold. The routed top's sign-off figures are in the README.
+   * - 23
+     - Slice boundary: flat timing -122.3 and -176.4 ps into slices 2 and 3 at SS (3a90c3a).
+     - high
+     - Boundary budget in both directions (rows 19 and 21, specification, Slice boundary), and the shift mode's
+       minimum input delay on the command inputs as in function.
+     - Flat timing on the final netlists and SPEF (``make checks CHECK_STAGE=final``), in the README's status.
+   * - 24
+     - Spine slew (6 pins at 351 ps) and clock slew at TT (62.1 ps on 4 pins).
+     - medium
+     - Spine repeaters at placement on M2 (row 21), clock leaves over 70 ps at SS upsized after global routing.
+     - Spine report at the routed top: worst 89.6 ps of 668 pins. Clock slew at TT: the top's sign-off run.
+   * - 25
+     - Slice setup -26.5 ps and 2 slew pins, with the repair round's route standing beside the M5 via stacks.
+     - high
+     - Keep-outs over the M5 straps, 40 ps of setup margin at global route, port buffers at placement, and a
+       repair round that resumes in a new session after ``DRT-1231``.
+     - runs/dacl_slice_keepout.rst: the route and the repair round both reach 0 violations. Setup -0.29 ps on one
+       endpoint and two pins 2.8 and 3.8 ps over the slew limit are open.
+   * - 26
+     - A ``clk_core`` reset alone while ``cfg_ack`` is high: ``cfg_ack`` falls while ``cfg_req`` is still high,
+       and an access still requested after the clear sweep is carried out and acknowledged a second time.
+     - medium
+     - None in the RTL, which is frozen. The interface document tells software that resets ``clk_core`` alone to
+       take such an access as done and lower ``cfg_req``.
+     - Seen in a scratch Icarus testbench outside the repository. No bench run covers it, since the bench's own
+       handshake check fails on it.
+   * - 27
+     - The slice's unit testbench (``tb/unit/dacl_slice_tb.sv``) fails on the current RTL with 747 errors. It has
+       not changed since the first RTL (6570e16), while the slice has changed since, and it was not brought up to date.
+     - low
+     - None yet. The slice is tested through the top by the bench and by sign-off's bench item.
+     - Listed as a failing test. It is not part of ``make ci``.

@@ -446,56 +446,146 @@ therefore keep at least as many free rows as the largest block takes (four with 
 in a live block is seen by each lookup either whole-old or whole-new, because a rule is one bank word, but lookups
 may then see a mix of old and new rules across the block.
 
-Accesses that meet
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - Session write and a lookup of the same bucket
-     - The write takes effect in a slot between two lookups. Lookups taken before that slot read the old way, those
-       taken after it read the new one. Each lookup sees one whole way, and with 5 lanes the whole pair of ways.
-   * - Rule write and a lookup of the same rule
-     - The write takes one row slot. Lookup rows issued before it read the old rule, later rows the new one. Each
-       lookup sees one whole rule.
-   * - Descriptor write and lookups of the block in flight
-     - Lookups past the descriptor read use the old descriptor to the end. Later ones use the new one. The write is
-       acknowledged after the last old one has left.
-   * - Two writes to one descriptor
-     - The second is not started before the first is acknowledged, and each advances the generation.
-   * - Default action write and a lookup of that port
-     - The lookup reads the default action at the descriptor read. Lookups past it keep the old action.
-   * - Counter write and an increment in the same cycle
-     - The write wins, and the counter reads 0.
-   * - Rule staging and two slices
-     - Each slice has its own staging register, so rules for different slices may be staged in any order.
-
 Reset
 -----
 
-Each domain has its own reset, asserted asynchronously and released through a two-stage synchronizer.
+Each domain has its own reset, asserted asynchronously and released through a two-stage synchronizer. After
+power-up both resets must be asserted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Event
-     - What happens
-   * - ``rst_core_n`` low
-     - ``req_ready`` falls at once and no request is taken from that edge on. Lookups in flight are dropped and give
-       no result. Descriptors become empty (base 0, length 0, generation 0), default actions 0x00, counters 0 and
-       ``ECC_INJECT`` flips disabled. Rules and staging registers keep their contents. A register access in progress
-       is dropped.
-   * - ``rst_core_n`` released
-     - A clear sweep writes every session way to zero (invalid, good parity) in 256 cycles. ``req_ready`` rises when it ends, and a register
-       request that is waiting is then carried out and acknowledged.
-   * - ``rst_cfg_n`` low
-     - ``cfg_ack`` falls and the port takes no request. An access that the ``clk_core`` side has started is finished,
-       with its effect, but is not acknowledged.
-   * - ``rst_cfg_n`` released
-     - The first request is taken once the access of the ``clk_core`` side has finished. Its outcome is as if no reset
-       had occurred.
+   * - Reset
+     - State afterwards
+   * - ``rst_core_n``
+     - Descriptors empty (base 0, length 0, generation 0), default actions 0x00, counters 0 and ``ECC_INJECT`` flips
+       disabled. Once the clear sweep has run, every session way is zero (invalid, good parity). Rules and staging
+       registers keep their contents.
+   * - ``rst_cfg_n``
+     - ``cfg_ack`` low and no request forwarded. Nothing in the ``clk_core`` domain changes.
 
-After power-up both resets must be asserted. A lookup sent in the first cycle that ``req_ready`` is high after a reset
-is taken, and finds no session.
+The clear sweep starts when ``rst_core_n`` is released and writes all 256 buckets of both tables in 256 cycles.
+``req_ready`` stays low until it ends, which the bench sees 259 cycles after the pin rises, in every run.
+
+Requests that meet
+------------------
+
+Wherever two requests can reach one address or resource, the table below gives the outcome, or says that the order
+is free, and the test that shows it. Bench runs are named by their ``+test`` argument (``tb/run_bench.sh NAME``), and
+checks by the message with which they fail. A lookup that meets a write has two correct results, one from before the
+write and one from after it. The reference model writes both into the case, and ``take_result`` in the bench fails on
+any other result, and on an old result once a lookup with the same pair of results has seen the new one. The unit
+testbench of the top (``tb/unit/dacl_top_tb.sv``, top module ``dacl_top_tb``) is not part of the bench script. It is
+built with Verilator on its own and prints ``UNIT PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Requests
+     - Outcome
+     - Shown by
+   * - Session write and lookups of the same bucket
+     - A write of half 1 takes one slot, or two with 5 lanes (a read of the pair of ways, then a write of the pair
+       with the new way). Lookups taken before the write slot read the old way and those taken after it the new
+       one, and the other way of the pair keeps its contents throughout. Each lookup sees one whole way. Which
+       lookups fall before the slot is free, and every lookup taken after ``cfg_ack`` rises sees the new way.
+     - ``sessions`` (a host rewritten and another removed under traffic) and ``random`` (hosts rewritten and added
+       under traffic), checked by ``take_result``. Unit testbench, "Four hosts in one bucket of table 0" and "Way 1
+       goes to a new host": lookups of the partner way keep hitting while its pair is written.
+   * - Session half 0 writes to two ways
+     - Half 0 of every way goes through one staging register, and a write of half 1 stores the half 0 written last.
+       Software writes both halves of one way before it starts the next.
+     - ``regmap`` ("Session halves"): the way reads unchanged after a half 0 write until half 1 is written.
+   * - Session read and lookups
+     - The read takes one slot and returns the way as that slot finds it. Lookups are not affected.
+     - ``rulewrites`` (reads in the register window) and ``random``: the read data check in ``cfg_handshake``
+       ("read ... gave ..., expected ...").
+   * - Rule write and lookups of the same row
+     - A write of word 7 enters the issue order as a one-row item at its slot, and rows are issued in order, a
+       lookup's rows back to back. Lookups taken before the slot read the old rule and those taken after it the new
+       one. Each lookup sees the rule whole, old or new. A block rewritten rule by rule can be seen partly old and
+       partly new (Replacing a block under traffic).
+     - ``random`` (rules of a live one-row block rewritten in place under traffic), checked by ``take_result``.
+       ``rulewrites``: rule writes at full rate beside one-row lookups, each slot costing exactly one edge ("lookups
+       lost to accesses taking ... slots"). No test rewrites a rule of a multi-row block under traffic.
+   * - Rule read and lookups
+     - The read takes one row slot and returns the stored rule, corrected, with its flags. Lookups are not affected.
+     - ``rulewrites`` (reads of a live rule in the register window) and ``ecc`` (every word of every lane read
+       between lookups that load the other lanes with other rows): the read data check in ``cfg_handshake``.
+   * - Rule words for one slice
+     - Each slice has one staging register for all its lanes and rows, so the words of two rules for one slice must
+       not interleave. Rules for different slices may be staged in any order.
+     - ``regmap`` ("Staging registers of two slices, interleaved", and ignored writes that leave staging alone).
+   * - Descriptor write and lookups of the block in flight
+     - The write takes effect at one edge. Lookups that read the descriptor at or before that edge finish on the old
+       base and length, and later ones use the new. ``cfg_ack`` rises only after the result of the last old lookup has
+       left, and at once when none is in flight. Which lookups fall on either side is free, but no old result
+       follows ``cfg_ack``.
+     - ``replace`` (a 64-rule block swapped under traffic with only the reserve rows free, then rewritten
+       unchanged), ``rulewrites`` (a 16-rule block swapped) and ``cfg_reset``: ``take_result``, "old result ...
+       after its block's descriptor write was acknowledged", and "no cfg_ack in 400 clk_cfg cycles". Unit
+       testbench, "Replacement of block 6 under four-row traffic" (acknowledge within 3 cycles of the last old
+       result, "old block answered after the acknowledge") and the write to a block with no lookup in flight.
+   * - Refused descriptor write and lookups
+     - Nothing changes and the write is acknowledged at once. Lookups are not affected.
+     - ``regmap`` ("Refused writes change nothing, even under traffic") and ``random``.
+   * - Two writes to one descriptor
+     - Register accesses run one at a time, so the second write starts only after the first is acknowledged, which
+       is after its drain. Each accepted write advances the generation by one.
+     - ``regmap`` (17 writes to one descriptor, generation read back after the 1st, 15th, 16th and 17th),
+       ``replace`` (an unchanged rewrite of a live block) and ``cfg_reset`` (a second write after one that
+       ``rst_cfg_n`` cut off).
+   * - Default action write and lookups of that port
+     - The write takes effect at one edge. Lookups read the default action at the descriptor read, so those that
+       pass it before that edge keep the old action. The order is free, and every lookup taken after ``cfg_ack``
+       rises gets the new action.
+     - ``random`` (default actions rewritten under traffic), checked by ``take_result``.
+   * - Counter write and an increment in the same cycle
+     - The write wins and the counter reads 0, so that lookup is not counted.
+     - No test. The case generator keeps counter accesses out of every window whose lookups move a counter, so the
+       bench never meets this case.
+   * - Register access and the clear sweep
+     - An access raised during a core reset or the sweep waits, and is carried out once the sweep has ended.
+     - Every run at power-up ("STATUS read after power-up") and ``core_reset`` ("STATUS read raised in the core
+       reset"): "acknowledged before the clear sweep ended" in ``cfg_handshake``, and STATUS bit 0 read as 1.
+   * - Lookups and the clear sweep
+     - ``req_ready`` stays low until the sweep ends. A request held on ``req_valid`` is taken at the first edge at
+       which ``req_ready`` is high, and misses the session tables.
+     - Every run at power-up, and ``core_reset`` after each reset: "the request offered when req_ready rose was not
+       taken", the sweep length check in ``core_monitor`` (256 to 262 cycles), and the result of that first lookup.
+       Unit testbench, "request taken before the clear sweep ended".
+   * - ``rst_core_n`` alone and lookups in flight
+     - ``req_ready`` falls with the pin, and no request is taken from then on. Lookups in flight give no result. A
+       result that is already on ``res_valid`` when the pin falls stays there until the next edge. Lookups taken
+       after the sweep find the reset state.
+     - ``core_reset`` (two resets, each with 11 lookups in flight): "req_ready still high 50 ps after rst_core_n
+       fell", "req_ready is high while rst_core_n is low", and every later result checked against the reset state.
+       Unit testbench, "Core reset in mid-traffic".
+   * - ``rst_core_n`` alone and a register access not yet acknowledged
+     - The core drops the access. The ``clk_cfg`` side keeps its request, so the core carries the access out again
+       from the start once the sweep has ended and acknowledges it once. Its effect is as if it had been made after
+       the sweep.
+     - ``core_reset``, for an access raised as the pin falls (a session write, carried out after the sweep and then
+       looked up and read back). No test resets the core while an access is already under way there.
+   * - ``rst_core_n`` alone while ``cfg_ack`` is high or rising
+     - ``cfg_ack`` falls three or four ``clk_cfg`` edges after the pin falls, even while ``cfg_req`` is still high, and
+       it can rise first if the core's acknowledge was already on its way. If ``cfg_req`` is still high when the sweep
+       ends, the access is carried out again and ``cfg_ack`` rises a second time. Software that resets ``clk_core``
+       alone takes an access whose ``cfg_ack`` was high as done and lowers ``cfg_req``.
+     - No test.
+   * - ``rst_cfg_n`` alone and an access under way at the core
+     - The core finishes the access with its effect, and it is never acknowledged. ``cfg_ack`` is low from the first
+       ``clk_cfg`` edge after the pin falls. A request raised after the reset waits until the core has finished, and
+       then runs as usual.
+     - ``cfg_reset`` (the reset lands while a descriptor write waits for its drain under 64-rule traffic, and an ID
+       read is raised in the first ``clk_cfg`` cycle after it): "cfg_ack is high while rst_cfg_n is low", the ID
+       value, the descriptor read back and a second write of it. Unit testbench, "clk_cfg reset during a drain".
+   * - ``rst_cfg_n`` alone and an access that the core has not started
+     - The access is carried out whole or not at all, as the core did or did not see the request level before the
+       reset. It is never acknowledged.
+     - No test.
+   * - ``rst_cfg_n`` alone and lookups
+     - Lookups are not affected.
+     - ``cfg_reset`` (lookups across the reset, every one answered and checked): ``take_result`` and "no result
+       within ... cycles".

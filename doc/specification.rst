@@ -42,6 +42,44 @@ as the one whose slice cell count comes nearest the estimate of 23,000 cells. Th
 13,751 cells at 3, 4 and 5 lanes, so this build has 5 lanes (runs/, first synthesis). A row is then 20 rules, a
 block of up to 20 rules takes one row and a block of 64 rules four.
 
+Planned size
+------------
+
+The plan estimated about 23,000 cells for a slice and 15,000 for the top's own logic, about 107,000 in all with four
+slices. The design comes to about 71% of that. The figures below are logic cells as the size check counts them
+(macros, buffers and tie cells aside), from ``flow/scripts/synth.sh`` on the RTL as it stands, which is the slice of
+commit 0064571 and the top of 3ccb607. The script prints 15,457 cells in all for the slice and 19,011 for the top,
+totals that also hold the macros, buffers and ties, and at the top the four slice instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Share of the estimate
+   * - Slice, 5 lanes
+     - 23,000
+     - 14,548
+     - 63%
+   * - Top, own logic
+     - 15,000
+     - 17,522
+     - 117%
+   * - Four slices and the top
+     - about 107,000
+     - 75,714
+     - 71%
+
+The estimate was high because of the slice. Its cells sit mostly in the lanes, and a lane is mainly wide registers
+(1,280 raw and 1,140 corrected bits a slice at 5 lanes) feeding four SEC-DED decoders and a rule compare. ASAP7 builds
+the decoders and compares from XOR2, AOI and OAI cells, each of which does the work of several simple gates, so a
+lane needs far fewer cells than the estimate allowed (runs/first_synthesis.rst). Five lanes is the largest slice that
+the plan allows, and the nearest-size rule picked it, yet it is 8,452 cells short of the estimate. The top came out
+above its own estimate. Of its 17,522 logic cells, 3,640 are flops, mostly the 64 descriptors with their counts, the
+64 default actions and the issue queue. Nothing was padded to approach the estimates and nothing was cut to stay
+under them. Every function of the interface document is in the RTL at full size.
+
 Data path
 ---------
 
@@ -379,8 +417,13 @@ stack down to its rail every 0.54 um. A stack leaves a 0.090 um pad on M3, whose
 straps' centres are placed on M3 tracks, six tracks apart, so that each pad blocks three tracks and three tracks pass
 between the pads of a pair. With the centres 15 nm and 3 nm off the tracks, each pad blocked four, and the router
 stood at one violation on M3 beside a VDD stack. With them on tracks it stood at three beside a VSS stack, where a
-wire ran on the blocked track next to a pad, so the via stacks in the column are still open
-(runs/dacl_slice_boundary.rst).
+wire ran on the blocked track next to a pad (runs/dacl_slice_boundary.rst).
+
+No cell is placed under a strap pair. A placement blockage covers each M5 strap and 0.108 um (two sites) on each side
+over the rows, 570 um2 in all (overlaps counted twice) of the 5,215 um2 of core beside the banks, and it is removed
+before the fill. Cell pins
+so stay out from among the stack pads, and the slice's detailed route reached no violation at its 16th pass
+(runs/dacl_slice_keepout.rst). The placer's density rises from 0.64 to 0.72 of the free area.
 
 Test
 ----

@@ -261,3 +261,35 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 3 (router)
      - -
      - dacl_slice_boundary.rst
+   * - Keep-outs over the M5 straps, SDC read on estimated wires (7709e77), repair round resumed in a new session
+       (51eb2c0)
+     - slice
+     - final, signed off OPEN (setup, slew)
+     - -0.29
+     - -0.29
+     - +6.44
+     - 0
+     - 0 (router, both routes)
+     - 10,894 (design area)
+     - dacl_slice_keepout.rst
+   * - Register off a branch net and session macro buffers on their own driver (25257a5), over the slice views of
+       7709e77 at global route
+     - top
+     - global route
+     - +25.48 (global route)
+     - 0
+     - -2.34
+     - 0
+     - -
+     - 65,212 (design area)
+     - pewsey_dacl_macro_clock.rst
+   * - The same over the slice views of 7709e77 after its detailed route, repair round with 10 ps and 10% margins
+     - top
+     - final
+     - +21.52 (flow report)
+     - 0
+     - -5.53 (flow report, scan links)
+     - 0
+     - 0 (router, both routes)
+     - 65,195 (design area, global route)
+     - pewsey_dacl_macro_clock.rst

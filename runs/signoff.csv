@@ -4,18 +4,18 @@ dacl_slice,bench_latency_64,19
 dacl_slice,bench_rate_16_milli,1000
 dacl_slice,bench_rate_16_rulewrites_milli,996
 dacl_slice,bench_rate_64_milli,250
-dacl_slice,cell_area_um2,3069.76
+dacl_slice,cell_area_um2,3078
 dacl_slice,core_area_um2,12995.5
 dacl_slice,die_area_um2,14022.2
 dacl_slice,excepted_endpoints,0
 dacl_slice,exceptions,2
-dacl_slice,hold_slack_ns,0.002962
+dacl_slice,hold_slack_ns,0.00644
 dacl_slice,period_ns,0.909
-dacl_slice,power_mw,30.1779
-dacl_slice,setup_slack_ns,-0.026479
+dacl_slice,power_mw,30.1708
+dacl_slice,setup_slack_ns,-0.00029
 dacl_slice,synth_cells,15452
 dacl_slice,timed_endpoints,17028
-dacl_slice,wire_length_um,222169
+dacl_slice,wire_length_um,234022
 pewsey_dacl,bench_latency_16,10
 pewsey_dacl,bench_latency_64,19
 pewsey_dacl,bench_rate_16_milli,1000

@@ -62,8 +62,12 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
     buffer_bare_ports
 
     set_case_analysis 0 [get_ports scan_en]
-    repair_design
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    # A level can repair to margins (PHYS_ECO_SLEW_MARGIN in percent, PHYS_ECO_SETUP_MARGIN in ps), since the repair
+    # works on estimates for the wires that it adds
+    set slew_margin [expr {[info exists ::env(PHYS_ECO_SLEW_MARGIN)] ? $::env(PHYS_ECO_SLEW_MARGIN) : 0}]
+    set setup_margin [expr {[info exists ::env(PHYS_ECO_SETUP_MARGIN)] ? $::env(PHYS_ECO_SETUP_MARGIN) : 0}]
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $setup_margin
     unset_case_analysis [get_ports scan_en]
     repair_hold
 

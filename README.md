@@ -7,80 +7,78 @@ action of the first match to the policer as a 32-bit result. The top level `pews
 descriptors, admission and merge, over four copies of the hardened rule slice `dacl_slice`. It is written in
 SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own OpenROAD stages from the floorplan on.
 
-![Routed top: the four slices along the south edge, the session macros west of center in the north band, and the M8 and M9 mesh over everything; cells, fill and straps are drawn, wires are not](runs/pewsey_dacl_routed.png)
+![Routed top of this stop: the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out](runs/pewsey_dacl_routed.png)
 
-**Status: not signed off.** The last routed and signed-off databases are the slice of commit 310fe2b and the top of
-commit 3a90c3a, both SIGNOFF OPEN (runs/dacl_slice_reflow.rst, runs/pewsey_dacl_reflow.rst). Since then the top's
-session hash has changed from a CRC-8 to a sparse linear hash (commit 3ccb607, a change after RTL freeze for the
-top's address window), and the flow has a boundary budget between the levels, port buffers at placement, spine
-repeaters and a slice grid with its M5 straps on M3 tracks (9c50cb4, 4d56368). These have been run to global route
-only. The slice with the flow of 9c50cb4 reached +40.25 ps of setup and +6.04 ps of hold there and then stood at one
-M3 violation beside a VDD via stack in detailed routing (runs/dacl_slice_boundary.rst). With the grid of 4d56368,
-whose stack pads sit on the M3 tracks, setup at global route was -17.8 ps and the route stood at 3 violations beside
-a VSS stack, so the via stacks in the slice's column are still open. The top with the sparse hash, over the slice of
-310fe2b, reached +21.6 ps of setup at global route, with the worst slice-pin slew at 79.9 ps, but hold at the session
-macros' addresses is -49.4 ps (runs/pewsey_dacl_hash.rst). The figures below name their runs and commits; those of
-310fe2b and 3a90c3a are of the CRC design and the earlier flow.
+**Status: not signed off.** Both levels were routed with the flow of this stop: the slice of commits 7709e77 and
+51eb2c0, and the top of 25257a5 over that slice. The slice's sign-off run is SIGNOFF OPEN on two small misses,
+setup -0.29 ps on one endpoint and two pins 2.8 and 3.8 ps over the 320 ps slew limit, with every other item passing,
+DRC, LVS, IR drop, clocks and routing among them (runs/dacl_slice_keepout.rst). The top's final flow report reads
++21.52 ps of setup at SS and -5.53 ps of hold at FF, on scan links only, with one pin 0.18 ps over the slew limit
+(runs/pewsey_dacl_macro_clock.rst). The top's sign-off run on that database, over the finished slice, meets setup
+at every corner and misses hold by at most 5.5 ps at FF on 8 scan links (``SI`` pins) and slew by 0.2 ps on one pin;
+its remaining items had not finished at landing. Flat timing at SS on both final netlists
+and SPEF now passes across every slice boundary (worst +16.0 ps into slice 3, where it was -176.4 ps) and fails
+only inside the slices, on the slice's own -0.3 ps. The via stacks that stopped the slice's detailed route are
+closed by keep-outs over the M5 straps, and the session macros' address window by the macros' clock.
 
 ## Targets and results
 
+Figures of this stop come from the slice of 51eb2c0's flow and the top of 25257a5, run in this order. Those of
+310fe2b and 3a90c3a are of the CRC design and the earlier flow.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice -26.5 ps (signoff, extracted); top -29.8 ps (signoff, at the session macros' addresses) | runs/dacl_slice_reflow.rst (310fe2b); runs/pewsey_dacl_reflow.rst (3a90c3a) |
-| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better | slice +3.0 ps; top -11.1 ps (signoff, at the session macros' addresses) | same |
-| Setup and hold at global route, current design | not a target; the routed figures are | slice +40.25 and +6.04 ps; top +21.6 and -49.4 ps (over the slice of 310fe2b) | runs/dacl_slice_boundary.rst (9c50cb4); runs/pewsey_dacl_hash.rst (3ccb607 with the flow of 9c50cb4) |
-| Slew at slice data pins | at most 100 ps at SS (specification, Slice boundary) | 79.9 ps worst of 668 at global route | runs/pewsey_dacl_hash.rst |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice -0.29 ps (signoff, 1 of 8,460 endpoints); top met (signoff), +21.52 ps in the flow report | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_macro_clock.rst |
+| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better | slice +6.44 ps (signoff); top -5.53 ps (signoff, 8 of 8,548 endpoints, scan links) | same |
+| Session macros' address window | 30 ps of setup at SS after hold repair | +27.9 to +30.8 ps of setup, hold -1.5 to +3.7 ps, at global route | runs/pewsey_dacl_macro_clock.rst (25257a5) |
+| Slew at slice data pins | at most 100 ps at SS (specification, Slice boundary) | 89.6 ps worst of 668 on the routed top | runs/pewsey_dacl_macro_clock.rst |
+| Slew limit | 320 ps at SS | slice 2 pins at 323.8 and 322.8 ps; top 1 pin at 320.2 ps (signoff) | same as setup |
+| Flat timing, func | 0 ps or better across and inside the slices | SS: across every boundary met (worst +16.0 ps), inside each slice -0.3 ps; FF: passes (worst boundary hold +18.8 ps) | `make checks CHECK_STAGE=final` on this stop's databases |
 | Latency, blocks of up to 16 rules | at most 16 cycles | 16 (idle 10) | bench, all runs (3ccb607) |
 | Latency, 64-rule blocks | at most 19 cycles | 19 (idle 13) | bench, all runs (3ccb607) |
 | Rate, 16-rule blocks | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Rate, 64-rule blocks | 250 per 1000 cycles | 250 | bench `+test=sustain64` |
-| SLVT share | at most 25% at each level | slice 0%, top 3.14%, all 0.75% | `make checks CHECK_STAGE=final` on 3a90c3a (slice of 310fe2b) |
-| Slice starting utilization | 48% | 48.08% | runs/dacl_slice_reflow.rst (310fe2b) |
+| SLVT share | at most 25% at each level | slice 1.57%, top 1.13%, all 1.47% | `make checks CHECK_STAGE=final` on this stop's databases |
 | Channels between slices | at most 12 um | 8.370 um | top floorplan, unchanged since 310fe2b |
 | Top outline | 2:1 | 507.06 x 253.53 um (128,555 um2) | same |
-| Macros as placed | 20 to 24 | 24 (20 rule banks, 4 session) | `make checks CHECK_STAGE=final` on 3a90c3a |
-| Cells (estimate) | slice 23,000, top 15,000 | slice 14,548, top 17,522 (logic cells, ORFS) | synthesis of the slice on 0064571 and of the top on 3ccb607; runs/first_synthesis.rst for the choice of `LANES` |
+| Cells (estimate) | slice 23,000, top 15,000 | slice 14,548, top 17,522 (logic cells, ORFS) | synthesis of the slice on 0064571 and of the top on 3ccb607; specification, Planned size |
 | Withdrawn 256x256 macro | none | none in either synthesized netlist | `make check-withdrawn` |
-| Static IR drop | 3% a rail (slice 1%, top 2%) | slice 0.39%; top 1.58% (VDD) and 1.53% (VSS) at the plan's bumps, 146.35 mW | slice signoff on 310fe2b; top runs/pewsey_dacl_reflow.rst (3a90c3a) |
-| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF OPEN (setup, electrical); top SIGNOFF OPEN (25 checks pass; setup, hold, slew, clock slew and levels open) | same |
+| Static IR drop | 3% a rail (slice 1%, top 2%) | slice within its 1% (signoff ir item passes on this stop's slice); top 1.58% (VDD) and 1.53% (VSS) on 3a90c3a | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_reflow.rst |
+| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF OPEN (slack, electrical); top OPEN in slack and electrical, 19 items passed when landed, the rest not finished | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_macro_clock.rst |
 
 With 5 lanes (set by the nearest-size rule, runs/first_synthesis.rst) each session table sits on two `fakeram_256x128`
 macros. The rebank keeps the session stage at one cycle, and the bench measured the latency bounds above on the rebanked
-design. doc/integration.rst has the note on the rebank.
+design. doc/integration.rst has the note on the rebank. Figures that rest on the fakeram macros' single typical view
+are estimates.
 
 ## What is closed and what is open
 
 Closed, from the runs above: the specification and interface document, the reference model and its cases, the RTL at
-both levels (frozen at ffbfe79, with one change after it, the top's session hash in 3ccb607, doc/specification.rst),
-the testbench with its twelve runs, mutants and coverage (99.6% of lines and 99.0% of branches at the top) in the
-function checks of `make ci`, the release set-up and the withdrawn-shape check, constraints for both modes at both
-levels, synthesis, placement, clock trees, routing, GDS and hand-off views of both levels (`make handoff`), the top's
-power grid (static drop within 2%), its port buffers and its `clk_cfg` tree. The scan shift simulation passes through
-every chain of both final netlists (4 slice chains, 3,559 flops; 21 top chains, 17,866 flops), and the SLVT share and
-floorplan figures pass. `make signoff` rebuilds both levels, runs `signoff` and our checks, and writes
-build/signoff/summary.txt.
+both levels (frozen at ffbfe79, with one change after it, the top's session hash in 3ccb607), the testbench with its
+twelve runs, mutants and coverage in the function checks of `make ci`, the release set-up and the withdrawn-shape
+check, constraints for both modes at both levels, synthesis, placement, clock trees, routing to 0 violations at both
+levels, GDS and hand-off views (`make handoff`), the slice's DRC, LVS, IR drop and clocks in sign-off, the slice
+boundary in flat timing at SS, and the SLVT share.
 
-Open, each with a row in signoff/pending: every layout figure of the current commit past global route, since
-neither level has been routed with it. On the routed databases of 310fe2b and 3a90c3a the slice's setup (-26.5 ps),
-2 slew pins and its unbuffered scan outputs, and the top's setup (-29.8 ps) and hold (-11.1 ps) at the session
-macros' addresses, 6 slew pins on the command bus, clock slew of 62.1 ps on 4 pins, its check of the slice's level
-and flat timing at SS are open. At global route the current top's hold at the session macros is -49.4 ps.
+Open, each with a row in signoff/pending: the slice's setup (-0.29 ps) and 2 slew pins; the top's hold on scan links
+at FF and one slew pin, and its sign-off items as its run gives them; flat timing inside the slices (the slice's own
+-0.3 ps) and in shift, which had not finished at landing; the top's check of the slice's level, which
+follows the slice's SIGNOFF PASS; and issue 12's release. The next step is a threshold-voltage swap on each routed
+database for the last few picoseconds and slew pins, which needs no new wires.
 
 Known weaknesses:
 
-- Flat timing on the final netlists and SPEF of 3a90c3a over the slice of 310fe2b fails at SS: the slices' inner
-  paths at -26.5 ps as alone, and paths from the top into slices 2 and 3 at -122.3 and -176.4 ps, where the write
-  data reached a hold cell at a slice pin with 271 ps of slew. The boundary budget of the specification (section
-  Slice boundary) is meant to close this, and has not been measured by flat timing yet.
-- At the session macros' addresses the window is set by the clock, not by the hash. At global route the sparse hash
-  has 21.6 ps of setup, while hold needs about 50 ps more at FF, and the macros are clocked 114.6 ps after the
-  launching reference register there. Our stages pick that reference before any parasitic estimate, where sign-off
-  reads the parasitics first, so the repairs do not see the input budgets as sign-off does
-  (runs/pewsey_dacl_hash.rst).
-- The slice's detailed route and its repair round stood at one M3 violation beside the VDD via stacks, whose pads lay
-  15 nm off the M3 tracks. With the grid of 4d56368, which centres them on tracks, the route stood at 3 violations
-  beside a VSS stack (runs/dacl_slice_boundary.rst). Fewer stacks or a keep-out for cells under the straps are next.
-- In CI on 9c50cb4 the bench killed 100% of the top's mutants and 96.7% of the slice's, within the bars.
+- The top was placed and routed over views of the slice written from the slice's detailed route, before its repair
+  round had finished; the top's sign-off run read the finished slice. `make` builds the top over the finished slice,
+  so a release run can differ from these figures by the repair round's effect on the slice's boundary timing.
+- The session macros' address window has 27.9 ps of setup at the worst macro at global route, 2.1 ps short of the
+  30 ps that the closure plan asks for.
+- A `clk_core` reset alone while `cfg_ack` is high lets `cfg_ack` fall while `cfg_req` is still high and can repeat
+  the access (doc/design_review.rst, row 26). No bench run covers it.
+- The slice's unit testbench (tb/unit/dacl_slice_tb.sv) fails on the current RTL with 747 errors; it is not part of
+  `make ci` (doc/design_review.rst, row 27).
+- The slice's repair round with 10 ps and 10% margins did not settle in its detailed route, so the slice repairs to
+  the limits and the top to the margins (runs/dacl_slice_keepout.rst).
 - Most of the slice's hold buffers after the tree sit on scan links between registers of different gated trees.
 
 ## Using it
