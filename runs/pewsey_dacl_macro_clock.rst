@@ -132,3 +132,14 @@ had run at landing:
 Setup passes at every corner. The hold misses are all scan links between registers of different gated trees, which
 the repair round's hold repair did not see on its estimate. Flat timing (``make checks CHECK_STAGE=final``) passes
 every slice boundary at SS and FF; at SS it fails only inside each slice copy, on the slice's own -0.3 ps.
+
+Later in the same run the clock items passed, the clock slew at TT among them (16 of 17, the 17th only asking that
+the pending row for clocks be removed), and the macros item failed on the slice's abstract:
+
+::
+
+    FAIL  macros       fail lef/dacl_slice: 12 differences from the LEF that the layout was made with: the
+                       obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, ... and 7 more
+
+The abstract that we wrote from the slice's detailed route, before its repair round and fill, differs from the
+finished slice's. ``make`` builds the top over the finished slice's own abstract, so a rebuild removes the cause.

@@ -16,7 +16,9 @@ DRC, LVS, IR drop, clocks and routing among them (runs/dacl_slice_keepout.rst). 
 +21.52 ps of setup at SS and -5.53 ps of hold at FF, on scan links only, with one pin 0.18 ps over the slew limit
 (runs/pewsey_dacl_macro_clock.rst). The top's sign-off run on that database, over the finished slice, meets setup
 at every corner and misses hold by at most 5.5 ps at FF on 8 scan links (``SI`` pins) and slew by 0.2 ps on one pin;
-its remaining items had not finished at landing. Flat timing at SS on both final netlists
+its clock items, with the clock slew at TT, now pass. The macros item fails because the top was built over an
+abstract of the slice written before the slice's repair round and fill, which differs from the finished slice's
+abstract in 12 obstructions; `make` builds the top over the finished slice. Flat timing at SS on both final netlists
 and SPEF now passes across every slice boundary (worst +16.0 ps into slice 3, where it was -176.4 ps) and fails
 only inside the slices, on the slice's own -0.3 ps. The via stacks that stopped the slice's detailed route are
 closed by keep-outs over the M5 straps, and the session macros' address window by the macros' clock.
@@ -33,7 +35,7 @@ Figures of this stop come from the slice of 51eb2c0's flow and the top of 25257a
 | Session macros' address window | 30 ps of setup at SS after hold repair | +27.9 to +30.8 ps of setup, hold -1.5 to +3.7 ps, at global route | runs/pewsey_dacl_macro_clock.rst (25257a5) |
 | Slew at slice data pins | at most 100 ps at SS (specification, Slice boundary) | 89.6 ps worst of 668 on the routed top | runs/pewsey_dacl_macro_clock.rst |
 | Slew limit | 320 ps at SS | slice 2 pins at 323.8 and 322.8 ps; top 1 pin at 320.2 ps (signoff) | same as setup |
-| Flat timing, func | 0 ps or better across and inside the slices | SS: across every boundary met (worst +16.0 ps), inside each slice -0.3 ps; FF: passes (worst boundary hold +18.8 ps) | `make checks CHECK_STAGE=final` on this stop's databases |
+| Flat timing, func and shift | 0 ps or better across and inside the slices | func SS: across every boundary met (worst +16.0 ps), inside each slice -0.3 ps; func FF, shift SS and FF: pass | `make checks CHECK_STAGE=final` on this stop's databases |
 | Latency, blocks of up to 16 rules | at most 16 cycles | 16 (idle 10) | bench, all runs (3ccb607) |
 | Latency, 64-rule blocks | at most 19 cycles | 19 (idle 13) | bench, all runs (3ccb607) |
 | Rate, 16-rule blocks | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
@@ -44,7 +46,7 @@ Figures of this stop come from the slice of 51eb2c0's flow and the top of 25257a
 | Cells (estimate) | slice 23,000, top 15,000 | slice 14,548, top 17,522 (logic cells, ORFS) | synthesis of the slice on 0064571 and of the top on 3ccb607; specification, Planned size |
 | Withdrawn 256x256 macro | none | none in either synthesized netlist | `make check-withdrawn` |
 | Static IR drop | 3% a rail (slice 1%, top 2%) | slice within its 1% (signoff ir item passes on this stop's slice); top 1.58% (VDD) and 1.53% (VSS) on 3a90c3a | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_reflow.rst |
-| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF OPEN (slack, electrical); top OPEN in slack and electrical, 19 items passed when landed, the rest not finished | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_macro_clock.rst |
+| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF OPEN (slack, electrical); top: slack and electrical open, macros failed (the slice abstract it was built over), clocks and 20 more passed, the rest not finished at landing | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_macro_clock.rst |
 
 With 5 lanes (set by the nearest-size rule, runs/first_synthesis.rst) each session table sits on two `fakeram_256x128`
 macros. The rebank keeps the session stage at one cycle, and the bench measured the latency bounds above on the rebanked
@@ -58,13 +60,14 @@ both levels (frozen at ffbfe79, with one change after it, the top's session hash
 twelve runs, mutants and coverage in the function checks of `make ci`, the release set-up and the withdrawn-shape
 check, constraints for both modes at both levels, synthesis, placement, clock trees, routing to 0 violations at both
 levels, GDS and hand-off views (`make handoff`), the slice's DRC, LVS, IR drop and clocks in sign-off, the slice
-boundary in flat timing at SS, and the SLVT share.
+boundary in flat timing, scan shift through every chain of both final netlists, the floorplan figures, the top's
+clock items (clock slew at TT among them), and the SLVT share.
 
 Open, each with a row in signoff/pending: the slice's setup (-0.29 ps) and 2 slew pins; the top's hold on scan links
-at FF and one slew pin, and its sign-off items as its run gives them; flat timing inside the slices (the slice's own
--0.3 ps) and in shift, which had not finished at landing; the top's check of the slice's level, which
-follows the slice's SIGNOFF PASS; and issue 12's release. The next step is a threshold-voltage swap on each routed
-database for the last few picoseconds and slew pins, which needs no new wires.
+at FF, one slew pin and its macros item (the slice abstract it was built over); flat timing inside the slices (the
+slice's own -0.3 ps); the top's check of the slice's level, which follows the slice's SIGNOFF PASS; and release
+1.0. The next step is a threshold-voltage swap on each routed database for the last few picoseconds and slew pins,
+which needs no new wires.
 
 Known weaknesses:
 
