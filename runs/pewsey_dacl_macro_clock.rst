@@ -143,3 +143,9 @@ the pending row for clocks be removed), and the macros item failed on the slice'
 
 The abstract that we wrote from the slice's detailed route, before its repair round and fill, differs from the
 finished slice's. ``make`` builds the top over the finished slice's own abstract, so a rebuild removes the cause.
+
+The run ended ``SIGNOFF FAIL pewsey_dacl (not signed off): 24 passed; failed: macros, clocks, record; open: slack,
+electrical, levels``. DRC, IR drop and routing passed. The clocks item failed only on its pending row, which commit
+0a4c901 removed. The record item failed on setup (+21.5 ps against -29.8 ps recorded) and on power (25.6 mW against
+146.35 mW recorded, a figure that we have not yet traced to how the slices' power is counted when the slice's files
+are named on the command line). The figures were not recorded, since the top's abstract is not the finished slice's.

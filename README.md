@@ -18,7 +18,9 @@ DRC, LVS, IR drop, clocks and routing among them (runs/dacl_slice_keepout.rst). 
 at every corner and misses hold by at most 5.5 ps at FF on 8 scan links (``SI`` pins) and slew by 0.2 ps on one pin;
 its clock items, with the clock slew at TT, now pass. The macros item fails because the top was built over an
 abstract of the slice written before the slice's repair round and fill, which differs from the finished slice's
-abstract in 12 obstructions; `make` builds the top over the finished slice. Flat timing at SS on both final netlists
+abstract in 12 obstructions; `make` builds the top over the finished slice. DRC, LVS, IR drop and routing pass, and
+the run ends SIGNOFF FAIL with 24 items passed (failed: macros, record, and clocks only for its pending row, removed
+since; open: slack, electrical, levels). Flat timing at SS on both final netlists
 and SPEF now passes across every slice boundary (worst +16.0 ps into slice 3, where it was -176.4 ps) and fails
 only inside the slices, on the slice's own -0.3 ps. The via stacks that stopped the slice's detailed route are
 closed by keep-outs over the M5 straps, and the session macros' address window by the macros' clock.
@@ -46,7 +48,7 @@ Figures of this stop come from the slice of 51eb2c0's flow and the top of 25257a
 | Cells (estimate) | slice 23,000, top 15,000 | slice 14,548, top 17,522 (logic cells, ORFS) | synthesis of the slice on 0064571 and of the top on 3ccb607; specification, Planned size |
 | Withdrawn 256x256 macro | none | none in either synthesized netlist | `make check-withdrawn` |
 | Static IR drop | 3% a rail (slice 1%, top 2%) | slice within its 1% (signoff ir item passes on this stop's slice); top 1.58% (VDD) and 1.53% (VSS) on 3a90c3a | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_reflow.rst |
-| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF OPEN (slack, electrical); top: slack and electrical open, macros failed (the slice abstract it was built over), clocks and 20 more passed, the rest not finished at landing | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_macro_clock.rst |
+| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF OPEN (slack, electrical, 27 passed); top SIGNOFF FAIL (24 passed; macros and record failed; slack, electrical and levels open) | runs/dacl_slice_keepout.rst; runs/pewsey_dacl_macro_clock.rst |
 
 With 5 lanes (set by the nearest-size rule, runs/first_synthesis.rst) each session table sits on two `fakeram_256x128`
 macros. The rebank keeps the session stage at one cycle, and the bench measured the latency bounds above on the rebanked
