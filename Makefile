@@ -290,11 +290,14 @@ include flow/checks.mk
 SIGNOFF_CHECK_REPORTS = withdrawn slvt_share floorplan_figures scan_shift_dacl_slice scan_shift_pewsey_dacl \
 	$(addprefix flat_timing_,$(FLAT_RUNS))
 
-.PHONY: signoff
+.PHONY: signoff signoff-slice-run signoff-top-layout
 signoff:
+	$(MAKE) platform
+	$(MAKE) synth-slice
+	$(MAKE) synth-top
 	$(MAKE) route-slice handoff-slice
-	-signoff run signoff/dacl_slice.toml --out build/signoff/dacl_slice
-	$(MAKE) route-top handoff-top
+	@# The slice's sign-off run and the top's layout over the routed slice go side by side
+	$(MAKE) -j2 signoff-slice-run signoff-top-layout
 	-signoff run signoff/pewsey_dacl.toml --out build/signoff/pewsey_dacl
 	-$(MAKE) -k checks CHECK_STAGE=signoff
 	mkdir -p build/checks/signoff
@@ -306,3 +309,9 @@ signoff:
 		--level build/signoff/pewsey_dacl/report.json \
 		$(addprefix --check build/checks/signoff/,$(addsuffix .rpt,$(SIGNOFF_CHECK_REPORTS))) \
 		--output build/signoff/summary.txt
+
+signoff-slice-run:
+	-signoff run signoff/dacl_slice.toml --out build/signoff/dacl_slice
+
+signoff-top-layout:
+	$(MAKE) route-top handoff-top

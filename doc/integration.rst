@@ -8,37 +8,57 @@ memory release. Behaviour at the ports is specified in the interface document (P
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` builds every view from a clean checkout into ``build/handoff/pewsey_dacl/`` and
+``build/handoff/dacl_slice/``; ``make handoff-slice`` and ``make handoff-top`` build one level. None of these files
+is committed. Each file is a copy of the stage output named in the last column, under ``build/phys/<level>/``, and
+the stage's recipe in ``flow/route.mk`` makes it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 16 50
 
-   * - View
-     - Top
-     - Slice
-   * - Layout
-     - ``pewsey_dacl.gds``
-     - ``dacl_slice.gds``
-   * - Abstract
-     - ``pewsey_dacl.lef``
-     - ``dacl_slice.lef``
-   * - Timing, one corner a file
-     - ``pewsey_dacl_{ss,tt,ff}.lib``
-     - ``dacl_slice_{ss,tt,ff}.lib``
-   * - Netlist
-     - ``pewsey_dacl.v``
-     - ``dacl_slice.v``
-   * - Parasitics
-     - ``pewsey_dacl_{ss,ff}.spef``
-     - ``dacl_slice_{ss,ff}.spef``
-   * - Constraints, one file a mode
-     - ``pewsey_dacl.{func,shift}.sdc``
-     - ``dacl_slice.{func,shift}.sdc``
+   * - File (``<level>`` is ``pewsey_dacl`` or ``dacl_slice``)
+     - Corner or mode
+     - Made by
+   * - ``<level>.gds``
+     - all
+     - ``6_final.gds``: KLayout streams the final DEF with the cells' layouts; the top's stream merges the routed
+       slice's, so it holds the four slices' layout
+   * - ``<level>.lef``
+     - all
+     - ``6_final.lef``: ``write_abstract_lef`` in ``views.tcl`` on the final database; the slice's is the abstract
+       that the top is placed and routed with
+   * - ``<level>_slow.lib``
+     - SS, 0.63 V, 100 C
+     - ``6_final_slow.lib``: ``write_timing_model`` in ``views.tcl`` with the SS SPEF, a session of its own
+   * - ``<level>_typ.lib``
+     - TT, 0.70 V, 25 C
+     - ``6_final_typ.lib``: the same with the TT SPEF
+   * - ``<level>_fast.lib``
+     - FF, 0.77 V, 0 C
+     - ``6_final_fast.lib``: the same with the FF SPEF
+   * - ``<level>.v``
+     - all
+     - ``6_final.v``: ``write_final.tcl``, without fill, taps and other cells that have no timing view
+   * - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - SS, TT, FF
+     - ``6_final_<corner>.spef``: OpenRCX in ``write_final.tcl``. The kit has one set of extraction rules, so the
+       three files hold the same parasitics under the corner's name
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - ``func``, ``shift``
+     - copies of ``constraints/<level>.<mode>.sdc``
+   * - ``pewsey_dacl_north_pins.txt``
+     - all
+     - copy of ``flow/pins/north.txt``, the north edge's pin order from west to east (below)
 
 The timing views are written in one OpenROAD session per corner, from an SDC without a driving cell on any input,
 because a session with several corners loaded gives the fast view the slow clock-to-output and hides hold misses
-one level up. Figures that rest on the fakeram macros, which have a single typical view, are estimates, and their
-delays carry a 10% derate in every corner.
+one level up. The corners' voltages and temperatures are those of the kit's Liberty files.
+
+The fakeram macros (the slice's rule banks and the top's session tables) have a single typical view, which the flow
+and sign-off read at every corner with a 10% derate on its delays. Every timing figure on a path that starts or ends
+at a macro pin, the macros' share of power, and the views' arcs to and from such paths rest on that view and are
+estimates: the slice's bank read and write paths, and the top's session address window and way select.
 
 Pins
 ----

@@ -1,8 +1,9 @@
 # Clock tree, routing, finishing and hand-off views, after detailed placement
-# Stages read and write databases in the same build/phys/<level>/ folders as placement. Detailed routing gets 8
-# threads, every other stage the 4 of PHYS_OPENROAD.
+# Stages read and write databases in the same build/phys/<level>/ folders as placement. Detailed routing and the
+# repair rounds get 12 threads (8 up to commit 34dc5b5), every other stage the 4 of PHYS_OPENROAD. The counts are
+# fixed, so that a run repeats.
 
-ROUTE_OPENROAD = openroad -threads 8 -exit -no_init
+ROUTE_OPENROAD = openroad -threads 12 -exit -no_init
 ROUTE_KLAYOUT = klayout
 ROUTE_TIME = /usr/bin/time -f "elapsed %e s, peak memory %M kB"
 HANDOFF = build/handoff
@@ -10,7 +11,8 @@ PHYS_NORTH_PINS_FILE = flow/pins/north.txt
 
 # Stage outputs stay, so that a run restarts from the stage that changed
 .PRECIOUS: build/phys/%/4_1_cts.odb build/phys/%/4_cts.odb build/phys/%/5_grt.odb build/phys/%/5_route.odb \
-	build/phys/%/5_route.spef build/phys/%/5_eco.odb build/phys/%/6_final.odb build/phys/%/6_final.def \
+	build/phys/%/5_route.spef build/phys/%/5_eco.odb build/phys/%/5_eco.spef build/phys/%/5_eco2.odb \
+	build/phys/%/6_final.odb build/phys/%/6_final.def \
 	build/phys/%/6_final.v build/phys/%/6_final_ss.spef build/phys/%/6_final_tt.spef build/phys/%/6_final_ff.spef \
 	build/phys/%/6_final.gds build/phys/%/klayout.lyt build/phys/%/6_final.lef build/phys/%/6_final_slow.lib \
 	build/phys/%/6_final_typ.lib build/phys/%/6_final_fast.lib
@@ -65,25 +67,44 @@ build/phys/%/5_route.spef: $(PHYS_SCRIPTS)/extract.tcl build/phys/%/5_route.odb
 	PHYS_EXTRACT_STAGE=5_route $(PHYS_OPENROAD) $< 2>&1 | tee build/phys/$*/logs/5_extract.log; \
 		exit $${PIPESTATUS[0]}
 
-build/phys/%/5_eco.odb: $(PHYS_SCRIPTS)/eco.tcl $(PHYS_SCRIPTS)/hold_repair.tcl $(PHYS_SCRIPTS)/port_buffers.tcl \
-		$(PHYS_SCRIPTS)/keepouts.tcl \
-		$(PHYS_SCRIPTS)/route_check.tcl \
-		build/phys/%/5_route.odb build/phys/%/5_route.spef
+# A repair round: the stage's script is the first prerequisite, the round reads stage $(1) with its SPEF and writes
+# stage $(2). A route that stopped at a pin without an access point (FLW-0074) resumes in a new session, three times
+# at most.
+define eco_round
 	@mkdir -p $(@D)/logs
-	@# A route that stopped at a pin without an access point (FLW-0074) resumes in a new session, three times at most
-	log=$(@D)/logs/5_eco.log; \
-	PHYS_ECO_LOG=$$log $(ROUTE_TIME) $(ROUTE_OPENROAD) $< 2>&1 | tee $$log; status=$${PIPESTATUS[0]}; \
+	log=$(@D)/logs/$(2).log; \
+	PHYS_ECO_IN=$(1) PHYS_ECO_OUT=$(2) PHYS_ECO_LOG=$$log $(ROUTE_TIME) $(ROUTE_OPENROAD) $< 2>&1 | tee $$log; \
+	status=$${PIPESTATUS[0]}; \
 	for attempt in 1 2 3; do \
 		grep -q "FLW-0074" $$log || break; \
-		log=$(@D)/logs/5_eco_resume$$attempt.log; \
-		PHYS_ECO_RESUME=1 PHYS_ECO_LOG=$$log $(ROUTE_TIME) $(ROUTE_OPENROAD) $< 2>&1 | tee $$log; \
+		log=$(@D)/logs/$(2)_resume$$attempt.log; \
+		PHYS_ECO_IN=$(1) PHYS_ECO_OUT=$(2) PHYS_ECO_RESUME=1 PHYS_ECO_LOG=$$log $(ROUTE_TIME) $(ROUTE_OPENROAD) $< \
+			2>&1 | tee $$log; \
 		status=$${PIPESTATUS[0]}; \
 	done; \
 	exit $$status
+endef
+
+ECO_PREREQUISITES = $(PHYS_SCRIPTS)/hold_repair.tcl $(PHYS_SCRIPTS)/port_buffers.tcl $(PHYS_SCRIPTS)/keepouts.tcl \
+	$(PHYS_SCRIPTS)/route_check.tcl
+
+build/phys/%/5_eco.odb: $(PHYS_SCRIPTS)/eco.tcl $(ECO_PREREQUISITES) build/phys/%/5_route.odb build/phys/%/5_route.spef
+	$(call eco_round,5_route,5_eco)
+
+# The second round repairs on the extracted wires of the first. The repair times the nets around the cells that it
+# tries on placement estimates, which replace their extracted parasitics: on the top of commit 25257a5 the first
+# round's hold repair saw +0.19 ps on a scan link whose extracted wires gave -5.5 ps at FF, and left it as it was
+# (runs/repair_rounds.rst). A round on wires that meet every limit writes the database unchanged.
+build/phys/%/5_eco.spef: $(PHYS_SCRIPTS)/extract.tcl build/phys/%/5_eco.odb
+	PHYS_EXTRACT_STAGE=5_eco $(PHYS_OPENROAD) $< 2>&1 | tee build/phys/$*/logs/5_eco_extract.log; \
+		exit $${PIPESTATUS[0]}
+
+build/phys/%/5_eco2.odb: $(PHYS_SCRIPTS)/eco.tcl $(ECO_PREREQUISITES) build/phys/%/5_eco.odb build/phys/%/5_eco.spef
+	$(call eco_round,5_eco,5_eco2)
 
 # Fill and the final database, written before any extraction
 build/phys/%/6_final.odb build/phys/%/6_final.def &: $(PHYS_SCRIPTS)/finish.tcl $(PHYS_SCRIPTS)/keepouts.tcl \
-		build/phys/%/5_eco.odb
+		build/phys/%/5_eco2.odb
 	$(call route_stage,$(PHYS_OPENROAD),6_final)
 
 # Netlist and parasitics

@@ -10,10 +10,15 @@ source [file dirname [info script]]/hold_repair.tcl
 source [file dirname [info script]]/port_buffers.tcl
 source [file dirname [info script]]/keepouts.tcl
 set ::clock_tree_built 1
+# The round reads a routed stage and its extracted parasitics (PHYS_ECO_IN, 5_route by default) and writes its own
+# (PHYS_ECO_OUT, 5_eco by default). A second round (5_eco to 5_eco2) repairs what the first left on the extracted
+# wires of its own repairs.
+set stage_in [expr {[info exists ::env(PHYS_ECO_IN)] ? $::env(PHYS_ECO_IN) : "5_route"}]
+set stage_out [expr {[info exists ::env(PHYS_ECO_OUT)] ? $::env(PHYS_ECO_OUT) : "5_eco"}]
 # A detailed route that stopped at a pin without an access point goes on in a new session, from the database that
 # it wrote then (PHYS_ECO_RESUME)
 set resume [expr {[info exists ::env(PHYS_ECO_RESUME)] && $::env(PHYS_ECO_RESUME)}]
-load_stage [expr {$resume ? "5_eco_resume.odb" : "5_route.odb"}] {ss ff} 0
+load_stage [expr {$resume ? "${stage_out}_resume.odb" : "$stage_in.odb"}] {ss ff} 0
 
 set reports $results/reports
 file mkdir $reports
@@ -34,18 +39,108 @@ if {!$resume} {
   # repair makes or changes get one: without it the resizer timed them with no wire at all (EST-0027), and on the
   # slice the new routes then missed setup by 30 ps where the repair had seen +1.3 ps.
   estimate_parasitics -placement
-  read_spef $results/5_route.spef
+  # One reading for each corner: read once without a corner, the top's worst scan link showed -5.08 ps of hold at
+  # FF where the final report and sign-off found -5.53 ps
+  foreach corner {ss ff} {
+    read_spef -corner $corner $results/$stage_in.spef
+  }
   read_stage_sdc
 
   report_slack "Routed"
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_eco_in_setup.rpt
-  report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_in_electrical.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > \
+    $reports/${stage_out}_in_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > \
+    $reports/${stage_out}_in_hold.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/${stage_out}_in_electrical.rpt
+}
+
+# Whether the routed wires meet every limit that the repair works to: setup with scan_en at 0 and the level's
+# setup margin, hold with scan_en free, slew and capacitance
+proc routed_clean {setup_margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::report [format "Setup %.2f ps (margin %s ps), hold %.2f ps, %d slew and capacitance violations" $setup \
+    $setup_margin $hold $electrical]
+  return [expr {$setup >= $setup_margin && $hold >= 0 && $electrical == 0}]
+}
+# Drivers of pins over the slew limit that the repair leaves, swapped to the next faster flavour of PHYS_VT in place.
+# On the routed top of commit 25257a5 repair_design found no violation while STA counted one pin at 320.18 ps
+# against 320 ps, the input of an output port's buffer behind an AND2x2. Registers and clock cells are not swapped.
+proc swap_slew_drivers {} {
+  set flavours {}
+  foreach vt $::env(PHYS_VT) {
+    lappend flavours [string map {VT ""} $vt]
+  }
+  set order {R L SL}
+  set swapped 0
+  for {set pass 1} {$pass <= 3 && [sta::max_slew_violation_count] > 0} {incr pass} {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set pins [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report]
+    set progress 0
+    foreach {line name} $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || [string match clk* [$inst getName]] || \
+          ![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $master -> base flavour]} {
+        continue
+      }
+      set next ""
+      foreach candidate [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
+        if {$candidate in $flavours} {
+          set next ${base}_$candidate
+          break
+        }
+      }
+      set new [[ord::get_db] findMaster $next]
+      if {$next eq "" || $new eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $new
+      utl::report "Slew at $name: driver [$inst getName] swapped from $master to $next"
+      incr swapped
+      incr progress
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  return $swapped
+}
+set slew_margin [expr {[info exists ::env(PHYS_ECO_SLEW_MARGIN)] ? $::env(PHYS_ECO_SLEW_MARGIN) : 0}]
+set setup_margin [expr {[info exists ::env(PHYS_ECO_SETUP_MARGIN)] ? $::env(PHYS_ECO_SETUP_MARGIN) : 0}]
+
+# Masters that differ only in threshold voltage have the same outline and pins in the kit's views (the LEFs of the
+# flavours differ only in their implant layers), so a cell that the repair swapped to another flavour keeps its
+# place and its nets keep their wires.
+proc same_footprint {old new} {
+  set pattern {^(.*_ASAP7_75t)_(R|L|SL)$}
+  if {![regexp $pattern $old -> old_base] || ![regexp $pattern $new -> new_base] || $old_base ne $new_base} {
+    return 0
+  }
+  set lib_old [[ord::get_db] findMaster $old]
+  set lib_new [[ord::get_db] findMaster $new]
+  return [expr {[$lib_old getWidth] == [$lib_new getWidth] && [$lib_old getHeight] == [$lib_new getHeight]}]
 }
 
 # A level may leave the repair out (PHYS_ECO = 0): the routed database then goes on unchanged, with the reports above.
 if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   utl::report "The repair is left out at this level; the routed database goes on unchanged."
-  write_db $results/5_eco.odb
+  write_db $results/$stage_out.odb
+} elseif {!$resume && $stage_in ne "5_route" && [routed_clean $setup_margin]} {
+  # A later round on wires that already meet every limit changes nothing
+  utl::report "The extracted wires of $stage_in meet the repair's limits; the database goes on unchanged."
+  write_db $results/$stage_out.odb
 } else {
   if {!$resume} {
     # Every cell's master and place before the repair
@@ -64,9 +159,8 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
     set_case_analysis 0 [get_ports scan_en]
     # A level can repair to margins (PHYS_ECO_SLEW_MARGIN in percent, PHYS_ECO_SETUP_MARGIN in ps), since the repair
     # works on estimates for the wires that it adds
-    set slew_margin [expr {[info exists ::env(PHYS_ECO_SLEW_MARGIN)] ? $::env(PHYS_ECO_SLEW_MARGIN) : 0}]
-    set setup_margin [expr {[info exists ::env(PHYS_ECO_SETUP_MARGIN)] ? $::env(PHYS_ECO_SETUP_MARGIN) : 0}]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    swap_slew_drivers
     repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $setup_margin
     unset_case_analysis [get_ports scan_en]
     repair_hold
@@ -74,11 +168,17 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
     # Legal places for new and resized cells, with every unchanged cell held where it is
     set changed {}
     set held {}
+    set swapped 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $before $name] || ([lindex [dict get $before $name] 0] ne $master && \
+          ![same_footprint [lindex [dict get $before $name] 0] $master])} {
         lappend changed $inst
       } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[lindex [dict get $before $name] 0] ne $master} {
+          incr swapped
+        }
         $inst setPlacementStatus LOCKED
         lappend held $inst
       }
@@ -103,9 +203,13 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
     check_placement -verbose
 
     # Cells that the placement moved count as changed too
+    set changed_names [dict create]
+    foreach inst $changed {
+      dict set changed_names [$inst getName] 1
+    }
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+      if {[dict exists $before $name] && ![dict exists $changed_names $name] && \
           ([lindex [dict get $before $name] 1] ne [$inst getLocation] || \
           [lindex [dict get $before $name] 2] ne [$inst getOrient])} {
         lappend changed $inst
@@ -133,7 +237,8 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
         utl::error FLW 60 "The repair removed $name, whose nets this stage does not route again."
       }
     }
-    utl::report "[llength $changed] cells changed, [dict size $rerouted] nets routed again"
+    utl::report "[llength $changed] cells changed, [dict size $rerouted] nets routed again; $swapped cells swapped to\
+      another threshold voltage in place, their wires kept"
     global_route -end_incremental
 
     report_design_area
@@ -149,7 +254,8 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
     # touch. A second route in the same session then stood at 774 violations, so that cell's nets lose their wires,
     # the database is written, and the recipe starts a new session from it (FLW-0074). The pin's name is only in the
     # log, whose name the recipe passes on.
-    if {[catch {detailed_route -output_drc $reports/5_eco_drc.rpt -output_maze $results/logs/5_eco_maze.log \
+    if {[catch {detailed_route -output_drc $reports/${stage_out}_drc.rpt \
+        -output_maze $results/logs/${stage_out}_maze.log \
         -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1} message]} {
       set handle [open $::env(PHYS_ECO_LOG)]
       set log [read $handle]
@@ -173,11 +279,11 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      write_db $results/5_eco_resume.odb
+      write_db $results/${stage_out}_resume.odb
       utl::error FLW 74 "No access point at $pin: the nets of [$inst getName] lost their wires, and the route resumes\
-        from 5_eco_resume.odb."
+        from ${stage_out}_resume.odb."
     }
-    set handle [open $reports/5_eco_drc.rpt]
+    set handle [open $reports/${stage_out}_drc.rpt]
     set report [read $handle]
     close $handle
     set nets {}
@@ -204,8 +310,8 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   }
 
   # Timing on the routed wires is the final report's, after fill and extraction
-  set route_report 5_eco_drc.rpt
-  set route_failed 5_eco_failed.odb
-  set route_db 5_eco.odb
+  set route_report ${stage_out}_drc.rpt
+  set route_failed ${stage_out}_failed.odb
+  set route_db $stage_out.odb
   source [file dirname [info script]]/route_check.tcl
 }

@@ -1,0 +1,79 @@
+Repair rounds on extracted wires
+================================
+
+The routed top of commit 25257a5 ended its repair round with hold at +0.009 ps on the round's own figures, and its
+final report and sign-off then found -5.53 ps at FF on 8 scan links (``SI`` pins). This record gives the cause and
+the second repair round that commit 2 of this record's landing adds, with the figures of each run that we made.
+
+Cause
+-----
+
+We loaded the top's ``5_route.odb`` with its extracted SPEF as the repair round does (placement estimate first,
+then the SPEF, then the SDC) and reported the worst link, ``u_issue.cmd_key[51]`` to
+``u_descriptors.g_descriptor[20].row_base[5]/SI``, at FF before and after ``repair_hold``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Wire cap of net ``_00972_``
+     - QN delay
+     - Hold slack
+   * - SPEF read, before the repair
+     - 3.617 fF
+     - 39.44 ps
+     - -5.49 ps
+   * - after ``repair_hold``, no cell added on that net
+     - 5.774 to 5.851 fF
+     - 44.49 ps
+     - +0.19 ps
+
+The repair put no cell on that net, but it timed the net afterwards on a placement estimate, which had replaced the
+extracted parasitics: the estimate's longer wire slowed the launching register by 5 ps, so the repair took the link
+for met and left it. The detailed route kept the net's real wires, and the final extraction gave -5.5 ps again.
+
+A second, smaller fault: the round read the SPEF once without a corner into a session with SS and FF loaded. Read
+that way the worst link showed -5.08 ps at FF, against -5.53 ps with the SPEF read for each corner, which is what the
+final report and sign-off show.
+
+The slice's round left 2 pins over the slew limit (323.8 and 322.8 ps) and setup at -0.29 ps on one endpoint, and the
+top's left one pin at 320.18 ps, the input of an output port's buffer behind an AND2x2: ``repair_design`` found no
+violation there on the top's routed wires although STA counted one.
+
+Fix
+---
+
+- ``eco.tcl`` takes the stage it reads and the stage it writes (``PHYS_ECO_IN``, ``PHYS_ECO_OUT``), and
+  ``flow/route.mk`` runs it twice: ``5_route`` to ``5_eco``, then, on ``5_eco``'s own extracted SPEF, ``5_eco`` to
+  ``5_eco2``, which the fill stage reads. The second round writes its input unchanged when the extracted wires meet
+  every limit that it repairs to.
+- The SPEF is read once for each corner.
+- A cell that the repair swapped to another threshold voltage keeps its place and its nets keep their wires, since
+  the kit's LEF views of the flavours differ only in their implant layers (we compared the three LEF files with the
+  flavour's name taken out). Such cells were rerouted before.
+- After ``repair_design``, the driver of each pin still over the slew limit is swapped to the next faster flavour of
+  the level's list, in place (``swap_slew_drivers``); registers and clock cells are left alone.
+
+Figures
+-------
+
+Second round on the databases of the last stop (the slice of ``runs/dacl_slice_keepout.rst`` and the top of
+``runs/pewsey_dacl_macro_clock.rst``), run by make with the first round held old (``make -o .../5_eco.odb
+.../5_eco2.odb``), with the script as of the test, before the slew swap and the reading per corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - In (extracted ``5_eco``)
+     - Round's changes
+     - Detailed route
+   * - slice
+     - setup -0.29 ps, hold +5.86 ps, 2 slew pins
+     - 3 buffers for slew, 1 cell swapped to LVT in place (setup +9.9 ps on its estimate), 1 hold buffer;
+       8 nets routed again
+     - see below
+   * - top
+     - setup +21.52 ps, hold -5.08 ps, 1 slew pin
+     - 15 hold buffers on scan links; 30 nets routed again
+     - see below
