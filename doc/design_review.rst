@@ -221,8 +221,15 @@ weaknesses were found while the interface document's table of requests that meet
      - Seen in a scratch Icarus testbench outside the repository. No bench run covers it, since the bench's own
        handshake check fails on it.
    * - 27
-     - The slice's unit testbench (``tb/unit/dacl_slice_tb.sv``) fails on the current RTL with 747 errors. It has
-       not changed since the first RTL (6570e16), while the slice has changed since, and it was not brought up to date.
+     - The slice's unit testbench (``tb/unit/dacl_slice_tb.sv``) failed on the RTL with 747 errors. It had not changed
+       since the first RTL (6570e16), where it failed too (655 errors at four lanes).
      - low
-     - None yet. The slice is tested through the top by the bench and by sign-off's bench item.
-     - Listed as a failing test. It is not part of ``make ci``.
+     - The testbench was out of date in two ways, and the RTL was not changed. It sent rule word 7 in the same cycle
+       as the write command, while the slice registers both at its pins and its bank takes the staging register at
+       the next edge, so 653 rules were stored with the previous rule's top four bits. It also expected
+       ``reg_rdata`` one edge after the word, where the pin register and the output register give two. It now sends
+       word 7 at least one cycle ahead of the write, as the top's register block does, checks read data two edges
+       after the word, and offers commands and register words during reset, which must be ignored.
+     - ``tb/unit/run_slice_unit.sh`` in ``make ci``: 0 errors on seeds 1 to 21 (3,074 responses on seed 1). Scratch
+       copies with the response latency at 7, the old read timing, a wrong action and a slice without the reset on
+       its pin register failed with 5,229, 112, 903 and 4 errors.

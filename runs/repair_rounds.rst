@@ -3,7 +3,7 @@ Repair rounds on extracted wires
 
 The routed top of commit 25257a5 ended its repair round with hold at +0.009 ps on the round's own figures, and its
 final report and sign-off then found -5.53 ps at FF on 8 scan links (``SI`` pins). This record gives the cause and
-the second repair round that commit 2 of this record's landing adds, with the figures of each run that we made.
+the second repair round that commit 6e0b702 adds, with the figures of each run that we made.
 
 Cause
 -----

@@ -26,11 +26,11 @@ pewsey_dacl,core_area_um2,125288
 pewsey_dacl,die_area_um2,128555
 pewsey_dacl,excepted_endpoints,4590
 pewsey_dacl,exceptions,18
-pewsey_dacl,hold_slack_ns,-0.011101
+pewsey_dacl,hold_slack_ns,-0.005531
 pewsey_dacl,max_delays_ns,15.909
 pewsey_dacl,period_ns,0.909
 pewsey_dacl,power_mw,146.353
-pewsey_dacl,setup_slack_ns,-0.029813
+pewsey_dacl,setup_slack_ns,0.021521
 pewsey_dacl,synth_cells,19165
 pewsey_dacl,timed_endpoints,17394
 pewsey_dacl,wire_length_um,258724

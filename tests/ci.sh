@@ -35,6 +35,7 @@ run model python3 model/test_model.py
 run top_function signoff run signoff/pewsey_dacl.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
 run slice_function signoff run signoff/dacl_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/slice_function"
 run xcheck tb/xcheck.sh
+run slice_unit env UNIT_BUILD="$out/slice_unit" tb/unit/run_slice_unit.sh
 run platform make platform
 run withdrawn_bad must_fail flow/scripts/check_withdrawn.py tests/cases/withdrawn_netlist.v
 run phys make ci-phys

@@ -9,6 +9,10 @@ module dacl_slice_tb;
 
   localparam int LONGEST = (64 + 4 * LANES - 1) / (4 * LANES);
 
+  // Edges from the pins to the response and read data registers
+  localparam int RESPONSE_EDGES = 6;
+  localparam int READ_EDGES = 2;
+
   // Clock, reset and cycle count
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
@@ -298,6 +302,14 @@ module dacl_slice_tb;
   response_bits_t expected [$];
   int             due_cycles [$];
 
+  typedef struct {
+    int          due;
+    int          word;
+    logic [31:0] value;
+  } read_check_t;
+
+  read_check_t read_checks [$];
+
   logic reset_seen = 1'b0;
 
   always @(posedge clk_core)
@@ -333,19 +345,42 @@ module dacl_slice_tb;
       void'(expected.pop_front());
       void'(due_cycles.pop_front());
     end
+
+    while (read_checks.size() != 0 && read_checks[0].due <= cycle) begin
+      read_check_t check;
+      check = read_checks.pop_front();
+      if (reg_rdata !== check.value)
+        fail($sformatf("reg_rdata word %0d is %h, expected %h", check.word, reg_rdata, check.value));
+    end
   end
 
-  // Register read expectations, checked one cycle after the word is presented
-  logic        rdata_pending = 1'b0;
-  logic [31:0] rdata_expected;
-  logic [3:0]  rdata_word;
+  // Register-port word presented in the previous cycle
+  logic        presented = 1'b0;
+  int          presented_word;
+  logic [31:0] presented_data;
+
+  // Staging and inject writes are registered at the pins before they load, so a write command or read sees only the
+  // words presented at least one cycle ahead of it. We apply each word to the model at the start of the next cycle.
+  task automatic take_presented();
+    if (presented) begin
+      if (presented_word < RULE_WORDS - 1)
+        staging[32*presented_word +: 32] = presented_data;
+      else if (presented_word == RULE_WORDS - 1)
+        staging[RULE_BITS-1 -: 4] = presented_data[3:0];
+      else if (presented_word == INJECT_WORD) begin
+        inject_position_a = presented_data[7:0];
+        inject_enable_a = presented_data[8];
+        inject_position_b = presented_data[23:16];
+        inject_enable_b = presented_data[24];
+      end
+    end
+    presented = 1'b0;
+  endtask
 
   // Every cycle starts at the falling edge with idle pins and random data on them
   task automatic begin_cycle();
     @(negedge clk_core);
-    if (rdata_pending && reg_rdata !== rdata_expected)
-      fail($sformatf("reg_rdata word %0d is %h, expected %h", rdata_word, reg_rdata, rdata_expected));
-    rdata_pending = 1'b0;
+    take_presented();
     cmd_valid = 1'b0;
     cmd_op = 2'($urandom());
     cmd_row = 6'($urandom());
@@ -368,23 +403,18 @@ module dacl_slice_tb;
     reg_valid = 1'b1;
     reg_word = 4'(word);
     reg_wdata = data;
-    if (word < RULE_WORDS - 1)
-      staging[32*word +: 32] = data;
-    else if (word == RULE_WORDS - 1)
-      staging[RULE_BITS-1 -: 4] = data[3:0];
-    else if (word == INJECT_WORD) begin
-      inject_position_a = data[7:0];
-      inject_enable_a = data[8];
-      inject_position_b = data[23:16];
-      inject_enable_b = data[24];
-    end
+    presented = 1'b1;
+    presented_word = word;
+    presented_data = data;
   endtask
 
   task automatic get_reg(int word, logic [31:0] data);
+    read_check_t check;
     reg_word = 4'(word);
-    rdata_pending = 1'b1;
-    rdata_expected = data;
-    rdata_word = 4'(word);
+    check.due = cycle + READ_EDGES;
+    check.word = word;
+    check.value = data;
+    read_checks.push_back(check);
   endtask
 
   // Row commands within the current cycle
@@ -440,18 +470,19 @@ module dacl_slice_tb;
     offset++;
     if (last) begin
       expected.push_back(response_bits_t'(running));
-      due_cycles.push_back(cycle + 6);
+      due_cycles.push_back(cycle + RESPONSE_EDGES);
     end
   endtask
 
   // Whole operations, one cycle per step
   task automatic write_rule(int lane, int row, logic [RULE_BITS-1:0] rule);
-    for (int word = 0; word < RULE_WORDS - 1; word++) begin
+    for (int word = 0; word < RULE_WORDS; word++) begin
       begin_cycle();
-      put_reg(word, rule[32*word +: 32]);
+      put_reg(word, word == RULE_WORDS - 1 ? {28'($urandom()), rule[RULE_BITS-1 -: 4]} : rule[32*word +: 32]);
     end
+
+    // We send the write command in the cycle right after word 7, the closest that the register pins allow.
     begin_cycle();
-    put_reg(RULE_WORDS - 1, {28'($urandom()), rule[RULE_BITS-1 -: 4]});
     put_write(lane, row);
   endtask
 
@@ -494,6 +525,7 @@ module dacl_slice_tb;
     end
   endtask
 
+  // Row commands and register words offered during the reset must all be ignored, so the model takes none of them.
   task automatic apply_reset(int cycles);
     begin_cycle();
     rst_core_n = 1'b0;
@@ -503,15 +535,18 @@ module dacl_slice_tb;
     end
     inject_enable_a = 1'b0;
     inject_enable_b = 1'b0;
+    cmd_valid = 1'b1;
+    reg_valid = 1'b1;
     repeat (cycles - 1) begin
       begin_cycle();
       cmd_valid = 1'b1;
+      reg_valid = 1'b1;
     end
     begin_cycle();
     rst_core_n = 1'b1;
   endtask
 
-  // Random traffic: lookups back to back, with rule writes and reads taking single row slots between them
+  // Random traffic: lookups back to back, with rule writes taking single row slots between them
   task automatic random_traffic(int lookups);
     int   rows_left;
     int   row;
@@ -524,8 +559,7 @@ module dacl_slice_tb;
     staged = -1;
     while (lookups > 0 || rows_left > 0) begin
       begin_cycle();
-      if (rows_left == 0 && staged == RULE_WORDS - 1) begin
-        put_reg(RULE_WORDS - 1, {28'd0, rule[RULE_BITS-1 -: 4]});
+      if (rows_left == 0 && staged == RULE_WORDS) begin
         put_write($urandom_range(LANES - 1), $urandom_range(ROWS - 1));
         staged = -1;
         continue;
@@ -537,6 +571,9 @@ module dacl_slice_tb;
           put_reg(INJECT_WORD, {7'd0, 1'($urandom_range(7) == 0), 8'($urandom()), 7'd0, 1'($urandom_range(3) == 0), 8'($urandom())});
       end else if (staged >= 0 && staged < RULE_WORDS - 1) begin
         put_reg(staged, rule[32*staged +: 32]);
+        staged++;
+      end else if (staged == RULE_WORDS - 1) begin
+        put_reg(staged, {28'($urandom()), rule[RULE_BITS-1 -: 4]});
         staged++;
       end
       if (rows_left == 0 && $urandom_range(15) == 0) begin
@@ -563,9 +600,10 @@ module dacl_slice_tb;
     end
   endtask
 
-  logic [KEY_BITS-1:0] key_one;
-  logic [KEY_BITS-1:0] key_two;
-  int                  seed;
+  logic [KEY_BITS-1:0]  key_one;
+  logic [KEY_BITS-1:0]  key_two;
+  logic [RULE_BITS-1:0] rule_new;
+  int                   seed;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -650,28 +688,40 @@ module dacl_slice_tb;
     lookup(33, 2, LANES, key_one);
 
     // A lookup just before a write sees the old rule, one just after sees the new
-    staging = any_rule(8'h50);
-    for (int word = 0; word < RULE_WORDS - 1; word++) begin
+    rule_new = any_rule(8'h50);
+    for (int word = 0; word < RULE_WORDS; word++) begin
       begin_cycle();
-      put_reg(word, staging[32*word +: 32]);
+      put_reg(word, word == RULE_WORDS - 1 ? {28'd0, rule_new[RULE_BITS-1 -: 4]} : rule_new[32*word +: 32]);
       put_lookup_row(50, LANES, 1'b1, 1'b1, key_two);
     end
     begin_cycle();
-    put_reg(RULE_WORDS - 1, {28'd0, staging[RULE_BITS-1 -: 4]});
     put_write(LANES - 1, 50);
     lookup(50, 1, LANES, key_two);
     idle(8);
 
-    // Reset in mid-traffic, then a lookup in the first cycle after it
+    // Reset in mid-traffic with words 0 to 6 of a rule staged ahead of it
+    rule_new = make_rule(32'h0a000001, 32'hffffffff, 32'hc0a80001, 32'hffffffff, 8'd6, 8'hff, 6'd46, 6'h3f,
+                         16'd1000, 16'd1000, 16'd443, 16'd443, 8'h6a);
+    for (int word = 0; word < RULE_WORDS - 1; word++) begin
+      begin_cycle();
+      put_reg(word, rule_new[32*word +: 32]);
+    end
     lookup(20, 4, LANES, key_one);
     lookup(10, 1, LANES, key_one);
     lookup(21, 1, LANES, key_one);
     apply_reset(3);
+
+    // First cycle after the reset: a lookup and word 7
     put_lookup_row(10, LANES, 1'b1, 1'b1, key_one);
+    put_reg(RULE_WORDS - 1, {28'd0, rule_new[RULE_BITS-1 -: 4]});
+    begin_cycle();
+    put_write(2, 60);
+    lookup(60, 1, LANES, key_one);
     lookup(20, 4, LANES, key_one);
+    read_rule(2, 60);
     idle(8);
-    if (responses == 0 || expected.size() != 0)
-      fail("directed part left responses missing");
+    if (responses == 0 || expected.size() != 0 || read_checks.size() != 0)
+      fail("directed part left responses or read data unchecked");
 
     random_traffic(3000);
     for (int check = 0; check < 8; check++)
@@ -679,7 +729,7 @@ module dacl_slice_tb;
     idle(10);
 
     $display("responses %0d, hits %0d, rule errors %0d, corrected %0d, errors %0d", responses, hits, rule_errors, corrections, errors);
-    if (errors == 0 && expected.size() == 0)
+    if (errors == 0 && expected.size() == 0 && read_checks.size() == 0)
       $display("UNIT PASS");
     else
       $display("UNIT FAIL");

@@ -80,8 +80,6 @@ Known weaknesses:
   30 ps that the closure plan asks for.
 - A `clk_core` reset alone while `cfg_ack` is high lets `cfg_ack` fall while `cfg_req` is still high and can repeat
   the access (doc/design_review.rst, row 26). No bench run covers it.
-- The slice's unit testbench (tb/unit/dacl_slice_tb.sv) fails on the current RTL with 747 errors; it is not part of
-  `make ci` (doc/design_review.rst, row 27).
 - The slice's repair round with 10 ps and 10% margins did not settle in its detailed route, so the slice repairs to
   the limits and the top to the margins (runs/dacl_slice_keepout.rst).
 - Most of the slice's hold buffers after the tree sit on scan links between registers of different gated trees.
