@@ -313,6 +313,13 @@ its pin, inside that share.
    * - scan ports in ``func``
      - 40% of the period
 
+Because the register port is registered at the pins too, a rule word on ``reg_wdata`` reaches the slice's staging
+register at the second edge after the top presents it. A write command presented in the same cycle writes its bank
+at that same edge, from the staging register's old contents. The top must therefore present word 7 of a rule at
+least one cycle before the write command, which its register block does. For the same reason ``reg_rdata`` shows a
+read word two edges after ``reg_word`` selects it (the pin register, then the output register). The slice's unit
+testbench checks both.
+
 Slice boundary
 ~~~~~~~~~~~~~~
 

@@ -293,3 +293,13 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (router, both routes)
      - 65,195 (design area, global route)
      - pewsey_dacl_macro_clock.rst
+   * - Second repair round on the first round's extracted wires (6e0b702), on the slice of 7709e77 and 51eb2c0
+     - slice
+     - final (flow report)
+     - +9.81
+     - 0
+     - +6.69
+     - 0
+     - 0 (router)
+     - 10,895 (design area)
+     - repair_rounds.rst

@@ -57,23 +57,28 @@ Fix
 Figures
 -------
 
-Second round on the databases of the last stop (the slice of ``runs/dacl_slice_keepout.rst`` and the top of
-``runs/pewsey_dacl_macro_clock.rst``), run by make with the first round held old (``make -o .../5_eco.odb
-.../5_eco2.odb``), with the script as of the test, before the slew swap and the reading per corner:
+We ran the second round on the databases of the last stop (the slice of runs/dacl_slice_keepout.rst and the top of
+runs/pewsey_dacl_macro_clock.rst) with the first round held old (``make -o build/phys/LEVEL/5_eco.odb ...``). The
+top's run used the script before the slew swap and the reading per corner, and we stopped its detailed route at
+its fourth pass (285 violations, against 291 at its first) to free the cores for the release run. The slice's run
+used the script of commit 6e0b702 and went on to the final database and reports (``make route-slice``).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - In (extracted ``5_eco``)
-     - Round's changes
-     - Detailed route
+     - Second round
+     - Final flow report
    * - slice
-     - setup -0.29 ps, hold +5.86 ps, 2 slew pins
-     - 3 buffers for slew, 1 cell swapped to LVT in place (setup +9.9 ps on its estimate), 1 hold buffer;
-       8 nets routed again
-     - see below
+     - setup -0.29 ps, hold +6.44 ps, 2 slew pins (323.8, 322.8 ps)
+     - 3 buffers for slew, 1 cell swapped to LVT in place (its wires kept), no hold miss; 6 nets routed again, 0
+       violations in the route's first round, 1,362 s on 12 threads
+     - setup +9.81 ps at SS, hold +6.69 ps at FF, no slew or capacitance violation
    * - top
-     - setup +21.52 ps, hold -5.08 ps, 1 slew pin
-     - 15 hold buffers on scan links; 30 nets routed again
-     - see below
+     - setup +21.52 ps, hold -5.08 ps (read without a corner), 1 slew pin (320.18 ps)
+     - 15 hold buffers on the scan links; 30 nets routed again
+     - not reached (route stopped)
+
+In a separate session on the top's final database with its SS SPEF, ``swap_slew_drivers`` swapped the AND2x2 behind
+``port_buffer7149/A`` from RVT to LVT, and STA then counted no slew violation.

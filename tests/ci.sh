@@ -9,21 +9,52 @@ passed=0
 failed=0
 failures=()
 
-run() {
-  local name=$1
-  shift
-  local log="$out/$name.log"
-  local start=$SECONDS
-  echo "== $name"
-  if "$@" > "$log" 2>&1; then
+report() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    tail -25 "$log"
-    echo "FAIL $name ($((SECONDS - start)) s), see $log"
+    tail -25 "$out/$name.log"
+    echo "FAIL $name ($seconds s), see $out/$name.log"
   fi
+}
+
+run() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  "$@" > "$out/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+# Long checks in the background, each with its status and time in files of its own
+start() {
+  local name=$1
+  shift
+  echo "== $name (started)"
+  rm -f "$out/$name.status"
+  (
+    begin=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    echo "$? $((SECONDS - begin))" > "$out/$name.status"
+  ) &
+}
+
+finish() {
+  local name=$1
+  local status seconds
+  if [ -f "$out/$name.status" ]; then
+    read -r status seconds < "$out/$name.status"
+  else
+    status=1
+    seconds=0
+    echo "no status from $name" >> "$out/$name.log"
+  fi
+  report "$name" "$status" "$seconds"
 }
 
 # A command that must fail, for the own checks' bad inputs
@@ -31,14 +62,24 @@ must_fail() {
   ! "$@"
 }
 
+run platform make platform
+
+# The function runs at both levels and the flow through placement take most of the time, so they go side by side
+start top_function signoff run signoff/pewsey_dacl.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out "$out/top_function"
+start slice_function signoff run signoff/dacl_slice.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out "$out/slice_function"
+start phys make ci-phys
+
 run model python3 model/test_model.py
-run top_function signoff run signoff/pewsey_dacl.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
-run slice_function signoff run signoff/dacl_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/slice_function"
 run xcheck tb/xcheck.sh
 run slice_unit env UNIT_BUILD="$out/slice_unit" tb/unit/run_slice_unit.sh
-run platform make platform
 run withdrawn_bad must_fail flow/scripts/check_withdrawn.py tests/cases/withdrawn_netlist.v
-run phys make ci-phys
+
+wait
+finish top_function
+finish slice_function
+finish phys
 run withdrawn make check-withdrawn
 
 echo
