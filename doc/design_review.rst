@@ -218,8 +218,11 @@ weaknesses were found while the interface document's table of requests that meet
      - medium
      - None in the RTL, which is frozen. The interface document tells software that resets ``clk_core`` alone to
        take such an access as done and lower ``cfg_req``.
-     - Seen in a scratch Icarus testbench outside the repository. No bench run covers it, since the bench's own
-       handshake check fails on it.
+     - Unit testbench (``tb/unit/run_unit.sh top`` in ``make ci``), "Core reset while cfg_ack is high or on its
+       way": on seed 1, 12 resets with ``cfg_ack`` high and 9 with it rising show the documented outcome. The same
+       bench fails on seeds 2 and 12 of 16 in its older case "Replacement of block 6" ("no lookup used the old block
+       during the replacement"), where a lookup taken just before the bench marks the block as replaced is not
+       counted as old. That case's coverage is weak on those seeds, and CI runs seed 1.
    * - 27
      - The slice's unit testbench (``tb/unit/dacl_slice_tb.sv``) failed on the RTL with 747 errors. It had not changed
        since the first RTL (6570e16), where it failed too (655 errors at four lanes).
@@ -230,6 +233,6 @@ weaknesses were found while the interface document's table of requests that meet
        ``reg_rdata`` one edge after the word, where the pin register and the output register give two. It now sends
        word 7 at least one cycle ahead of the write, as the top's register block does, checks read data two edges
        after the word, and offers commands and register words during reset, which must be ignored.
-     - ``tb/unit/run_slice_unit.sh`` in ``make ci``: 0 errors on seeds 1 to 21 (3,074 responses on seed 1). Scratch
+     - ``tb/unit/run_unit.sh slice`` in ``make ci``: 0 errors on seeds 1 to 21 (3,074 responses on seed 1). Scratch
        copies with the response latency at 7, the old read timing, a wrong action and a slice without the reset on
        its pin register failed with 5,229, 112, 903 and 4 errors.

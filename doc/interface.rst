@@ -475,8 +475,9 @@ is free, and the test that shows it. Bench runs are named by their ``+test`` arg
 checks by the message with which they fail. A lookup that meets a write has two correct results, one from before the
 write and one from after it. The reference model writes both into the case, and ``take_result`` in the bench fails on
 any other result, and on an old result once a lookup with the same pair of results has seen the new one. The unit
-testbench of the top (``tb/unit/dacl_top_tb.sv``, top module ``dacl_top_tb``) is not part of the bench script. It is
-built with Verilator on its own and prints ``UNIT PASS``.
+testbench of the top (``tb/unit/dacl_top_tb.sv``, top module ``dacl_top_tb``) is not part of the bench script.
+``tb/unit/run_unit.sh top [SEED]`` builds it with Verilator and runs it, and ``make ci`` runs it on seed 1. It prints
+``UNIT PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +574,9 @@ built with Verilator on its own and prints ``UNIT PASS``.
        it can rise first if the core's acknowledge was already on its way. If ``cfg_req`` is still high when the sweep
        ends, the access is carried out again and ``cfg_ack`` rises a second time. Software that resets ``clk_core``
        alone takes an access whose ``cfg_ack`` was high as done and lowers ``cfg_req``.
-     - No test.
+     - Unit testbench, "Core reset while cfg_ack is high or on its way": 40 resets from before to after the
+       acknowledge with ``cfg_req`` held high. Each checks that ``cfg_ack`` falls at the third or fourth ``clk_cfg``
+       edge, rises once more only after the clear sweep, and that the session write then reads back and is looked up.
    * - ``rst_cfg_n`` alone and an access under way at the core
      - The core finishes the access with its effect, and it is never acknowledged. ``cfg_ack`` is low from the first
        ``clk_cfg`` edge after the pin falls. A request raised after the reset waits until the core has finished, and
@@ -583,8 +586,10 @@ built with Verilator on its own and prints ``UNIT PASS``.
        value, the descriptor read back and a second write of it. Unit testbench, "clk_cfg reset during a drain".
    * - ``rst_cfg_n`` alone and an access that the core has not started
      - The access is carried out whole or not at all, as the core did or did not see the request level before the
-       reset. It is never acknowledged.
-     - No test.
+       first ``clk_cfg`` edge after the pin falls, where the ``clk_cfg`` side drops it. It is never acknowledged.
+     - Unit testbench, "clk_cfg reset on a write that the core may not have started": 80 session and descriptor
+       writes cut off across the window up to the acknowledge. Each reads back wholly old or wholly new, with the
+       partner way and a decoy address unchanged, and ``cfg_ack`` never rises for it.
    * - ``rst_cfg_n`` alone and lookups
      - Lookups are not affected.
      - ``cfg_reset`` (lookups across the reset, every one answered and checked): ``take_result`` and "no result

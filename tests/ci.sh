@@ -73,7 +73,8 @@ start phys make ci-phys
 
 run model python3 model/test_model.py
 run xcheck tb/xcheck.sh
-run slice_unit env UNIT_BUILD="$out/slice_unit" tb/unit/run_slice_unit.sh
+run slice_unit env UNIT_BUILD="$out/slice_unit" tb/unit/run_unit.sh slice
+run top_unit env UNIT_BUILD="$out/top_unit" tb/unit/run_unit.sh top
 run withdrawn_bad must_fail flow/scripts/check_withdrawn.py tests/cases/withdrawn_netlist.v
 
 wait

@@ -480,6 +480,230 @@ module dacl_top_tb;
     manual = 1'b0;
   endtask
 
+  // Resets against the register port. A pin moved on a clock edge would race that edge, so it moves 7 ps later.
+  function automatic longint clear_of_edges(longint moment);
+    while ((moment - 455) % 909 == 0 || (moment - 1234) % 5000 == 0)
+      moment += 7;
+    return moment;
+  endfunction
+
+  // A write with its time from cfg_req rising to cfg_ack rising
+  task automatic timed_write(logic [15:0] address, logic [31:0] data, output int delay);
+    longint raised;
+    @(negedge clk_cfg);
+    raised = longint'($time);
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    wait (cfg_ack);
+    delay = int'(longint'($time) - raised);
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    wait (!cfg_ack);
+  endtask
+
+  task automatic move_to(longint moment);
+    moment = clear_of_edges(moment);
+    #(moment - longint'($time));
+  endtask
+
+  function automatic logic [63:0] session_word(logic [51:0] tag, logic [5:0] block);
+    logic [63:0] word;
+    word = '0;
+    word[0] = 1'b1;
+    word[52:1] = tag;
+    word[58:53] = block;
+    word[59] = ^word[58:0];
+    return word;
+  endfunction
+
+  task automatic read_way(logic [15:0] address, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    cfg_read(address, low);
+    cfg_read(address + 16'd1, high);
+    word = {high, low};
+  endtask
+
+  // Acknowledges of an abandoned access, and when the core's copy of the request level first rose
+  logic   trial_open = 1'b0;
+  int     trial_acknowledges = 0;
+  logic   core_saw_request = 1'b0;
+  longint core_saw_time = 0;
+
+  always @(posedge cfg_ack)
+    if (trial_open)
+      trial_acknowledges++;
+
+  always @(posedge dut.u_regs.request_sync)
+    if (trial_open && !core_saw_request) begin
+      core_saw_request = 1'b1;
+      core_saw_time = longint'($time);
+    end
+
+  // A write abandoned by a clk_cfg reset offset ps after cfg_req rises. Software lowers cfg_req with the pin and
+  // points the other pins at a decoy, so a core that took the address or data late would write the decoy.
+  longint cut_time = 0;
+  longint cut_edge_time = 0;
+  logic   acknowledged_early = 1'b0;
+
+  task automatic cut_write(logic [15:0] address, logic [31:0] data, logic [15:0] decoy, int offset, int hold_cycles);
+    @(negedge clk_cfg);
+    trial_acknowledges = 0;
+    core_saw_request = 1'b0;
+    trial_open = 1'b1;
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    move_to(longint'($time) + longint'(offset));
+    rst_cfg_n = 1'b0;
+    cut_time = longint'($time);
+    acknowledged_early = trial_acknowledges != 0;
+    trial_acknowledges = 0;
+    cfg_req = 1'b0;
+    cfg_addr = decoy;
+    cfg_wdata = ~data;
+    @(posedge clk_cfg);
+    cut_edge_time = longint'($time);
+    #1;
+    if (cfg_ack)
+      fail("cfg_ack high after the first clk_cfg edge of the reset");
+    repeat (hold_cycles) @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // Outcome of a cut-off write, from read-back and the core's view of the level
+  int cut_done [2] = '{0, 0};
+  int cut_dropped [2] = '{0, 0};
+  int cut_seen_late = 0;
+  int cut_latest = 0;
+  int cut_too_late = 0;
+
+  // A write acknowledged before the pin fell was not cut off, and must simply be done
+  task automatic check_cut(int kind, logic done, string what);
+    if (acknowledged_early) begin
+      cut_too_late++;
+      if (!done)
+        fail($sformatf("%s acknowledged before rst_cfg_n fell, but not done", what));
+      return;
+    end
+    if (trial_acknowledges != 0)
+      fail($sformatf("%s: cfg_ack rose %0d times for an access cut off by rst_cfg_n", what, trial_acknowledges));
+    // We count the core's view up to the first clk_cfg edge of the reset, since the clk_cfg side drops its request
+    // level at that edge and not at the pin.
+    if (done && !(core_saw_request && core_saw_time < cut_edge_time))
+      fail($sformatf("%s carried out, but the core did not see the request level before the reset took effect",
+                     what));
+    if (!done && core_saw_request && core_saw_time < cut_edge_time)
+      fail($sformatf("%s dropped, but the core saw the request level before the reset took effect", what));
+    if (done)
+      cut_done[kind]++;
+    else
+      cut_dropped[kind]++;
+    if (core_saw_request && core_saw_time > cut_time) begin
+      cut_seen_late++;
+      if (int'(core_saw_time - cut_time) > cut_latest)
+        cut_latest = int'(core_saw_time - cut_time);
+    end
+  endtask
+
+  // Core reset against an access whose acknowledge may be high or on its way. cfg_req stays high throughout.
+  int reset_while_high = 0;
+  int reset_while_rising = 0;
+  int reset_before_acknowledge = 0;
+  int release_cycle = 0;
+  logic ready_since_release = 1'b0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && req_ready)
+      ready_since_release <= 1'b1;
+
+  task automatic reset_model();
+    for (int host = 0; host < HOSTS; host++)
+      host_installed[host] = 1'b0;
+    for (int block = 0; block < 64; block++) begin
+      model_base[block] = '0;
+      model_length[block] = '0;
+      model_default[block] = '0;
+    end
+  endtask
+
+  task automatic core_reset_on_acknowledge(logic [15:0] address, logic [63:0] word, int offset, int hold_cycles);
+    logic acknowledged;
+    logic previous;
+    logic rose;
+    int   waited;
+
+    cfg_write(address, word[31:0]);
+
+    // Half 1, with rst_core_n falling offset ps after cfg_req rises
+    @(negedge clk_cfg);
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = address + 16'd1;
+    cfg_wdata = word[63:32];
+    move_to(longint'($time) + longint'(offset));
+    rst_core_n = 1'b0;
+    ready_since_release = 1'b0;
+    acknowledged = cfg_ack;
+    rose = 1'b0;
+    fork
+      begin
+        @(posedge clk_core);
+        #1;
+        expected.delete();
+        reset_model();
+        repeat (hold_cycles) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        release_cycle = cycle;
+      end
+      begin
+        previous = acknowledged;
+        for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+          @(posedge clk_cfg);
+          #1;
+          if (previous && !cfg_ack && edge_count < 3)
+            fail($sformatf("cfg_ack fell %0d clk_cfg edges after rst_core_n fell", edge_count));
+          if (!previous && cfg_ack)
+            rose = 1'b1;
+          previous = cfg_ack;
+        end
+        if (cfg_ack)
+          fail("cfg_ack still high 4 clk_cfg edges after rst_core_n fell, with cfg_req high");
+      end
+    join
+    if (acknowledged)
+      reset_while_high++;
+    else if (rose)
+      reset_while_rising++;
+    else
+      reset_before_acknowledge++;
+
+    // The access again, once the sweep has ended
+    waited = 0;
+    while (!cfg_ack && waited < 400) begin
+      @(posedge clk_cfg);
+      #1;
+      waited++;
+    end
+    if (!cfg_ack)
+      fail("no second cfg_ack after the core reset, with cfg_req held high");
+    else if (!ready_since_release || cycle - release_cycle < 256)
+      fail($sformatf("cfg_ack rose again %0d cycles after rst_core_n rose, before the clear sweep ended",
+                     cycle - release_cycle));
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    wait (!cfg_ack);
+    trial_acknowledges = 0;
+    trial_open = 1'b1;
+    repeat (20) @(negedge clk_cfg);
+    trial_open = 1'b0;
+    if (trial_acknowledges != 0)
+      fail("cfg_ack rose a third time after cfg_req fell");
+  endtask
+
   initial begin
     logic [31:0] data;
     int          taken;
@@ -487,6 +711,12 @@ module dacl_top_tb;
     int          start;
     logic [15:0] rule_address;
     logic        writes_done;
+    int          seed;
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    $display("dacl_top unit bench, LANES %0d, seed %0d", LANES, seed);
+    void'($urandom(seed));
 
     for (int host = 0; host < HOSTS; host++) begin
       host_key[host] = {$urandom(), $urandom()};
@@ -816,6 +1046,127 @@ module dacl_top_tb;
     repeat (100) @(posedge clk_core);
     drain_traffic();
     expect_read(16'h0001, 32'h1, "STATUS after the core reset");
+
+    // clk_cfg reset on a write that the core may not have started, swept from cfg_req rising to cfg_ack rising.
+    // Host PAIR_HOST keeps hitting in way 1 while way 0 of its pair is written.
+    begin
+      logic [7:0]  bucket;
+      logic [15:0] way_address;
+      logic [63:0] way_old;
+      logic [63:0] way_new;
+      logic [63:0] partner;
+      logic [63:0] word;
+      logic [31:0] descriptor_old;
+      logic [31:0] descriptor_new;
+      logic [31:0] decoy;
+      logic [5:0]  base;
+      logic [6:0]  length;
+      int          delays [2];
+
+      write_descriptor(1, 0, 16);
+      install_way(PAIR_HOST, 0, 1, 1);
+      bucket = bucket_of(host_key[PAIR_HOST], 0);
+      way_address = 16'h1000 + 16'(bucket) * 16'd8;
+      partner = session_word(host_key[PAIR_HOST][59:8], 6'd1);
+      read_way(way_address, way_old);
+      cfg_write(16'h020B, {17'd0, 7'd8, 2'd0, 6'd50});
+      cfg_read(16'h020A, descriptor_old);
+      cfg_read(16'h020B, decoy);
+      traffic_hosts = {PAIR_HOST, -1};
+      load_percent = 100;
+      cfg_write(way_address, way_old[31:0]);
+      timed_write(way_address + 16'd1, way_old[63:32], delays[0]);
+      timed_write(16'h020A, descriptor_old, delays[1]);
+      cfg_read(16'h020A, descriptor_old);
+
+      for (int trial = 0; trial < 80; trial++) begin
+        int offset;
+        offset = (trial / 2) * delays[trial % 2] / 40 + $urandom_range(delays[trial % 2] / 40);
+        if (trial % 2 == 0) begin
+          way_new = session_word(52'({$urandom(), $urandom()}), 6'($urandom()));
+          cfg_write(way_address, way_new[31:0]);
+          cut_write(way_address + 16'd1, way_new[63:32], way_address + 16'd3, offset, 1 + trial % 4);
+          trial_open = 1'b0;
+          expect_read(16'h0000, {16'h4441, 8'h01, 5'd0, 3'(LANES)}, "ID read just after a clk_cfg reset");
+          read_way(way_address, word);
+          if (word !== way_old && word !== way_new)
+            fail($sformatf("way 0 read %h after a cut-off write, neither old %h nor new %h", word, way_old, way_new));
+          check_cut(0, word === way_new, "session write");
+          way_old = word;
+          read_way(way_address + 16'd2, word);
+          if (word !== partner)
+            fail($sformatf("partner way read %h after a cut-off write, expected %h", word, partner));
+        end else begin
+          base = 6'($urandom_range(40, 60));
+          length = 7'($urandom_range(1, ROW_RULES));
+          descriptor_new = {12'd0, descriptor_old[19:16] + 4'd1, 1'b0, length, 2'd0, base};
+          cut_write(16'h020A, {17'd0, length, 2'd0, base}, 16'h020B, offset, 1 + trial % 4);
+          trial_open = 1'b0;
+          expect_read(16'h0000, {16'h4441, 8'h01, 5'd0, 3'(LANES)}, "ID read just after a clk_cfg reset");
+          cfg_read(16'h020A, data);
+          if (data !== descriptor_old && data !== descriptor_new)
+            fail($sformatf("DESCRIPTOR[10] read %h after a cut-off write, neither old %h nor new %h", data,
+                           descriptor_old, descriptor_new));
+          check_cut(1, data === descriptor_new, "descriptor write");
+          descriptor_old = data;
+          expect_read(16'h020B, decoy, "DESCRIPTOR[11] after a cut-off write to DESCRIPTOR[10]");
+        end
+      end
+      drain_traffic();
+
+      $display("cfg reset trials: session writes %0d done, %0d dropped; descriptor writes %0d done, %0d dropped",
+               cut_done[0], cut_dropped[0], cut_done[1], cut_dropped[1]);
+      $display("cfg reset trials: acknowledge after %0d and %0d ps, acknowledged before the pin fell %0d",
+               delays[0], delays[1], cut_too_late);
+      $display("cfg reset trials: the core first saw the level after the pin fell in %0d, at most %0d ps after",
+               cut_seen_late, cut_latest);
+      if (cut_done[0] == 0 || cut_dropped[0] == 0 || cut_done[1] == 0 || cut_dropped[1] == 0)
+        fail("the clk_cfg reset sweep missed one of the two outcomes");
+    end
+
+    // Core reset while cfg_ack is high or on its way, swept from 35 ns before the acknowledge to 15 ns after it.
+    // cfg_req stays high, so the session write runs again after the clear sweep.
+    begin
+      logic [15:0] address;
+      logic [63:0] word;
+      logic [63:0] written;
+      int          acknowledge_delay;
+
+      address = 16'h1000 + 16'(bucket_of(host_key[PAIR_HOST + 1], 0)) * 16'd8 + 16'd4;
+      cfg_write(address, 32'h0);
+      timed_write(address + 16'd1, 32'h0, acknowledge_delay);
+
+      traffic_hosts = {-1};
+      load_percent = 100;
+      for (int trial = 0; trial < 40; trial++) begin
+        int offset;
+        host_key[PAIR_HOST + 1] = {$urandom(), $urandom()};
+        address = 16'h1000 + 16'(bucket_of(host_key[PAIR_HOST + 1], 0)) * 16'd8 + 16'(2 * (trial % WAYS));
+        written = session_word(host_key[PAIR_HOST + 1][59:8], 6'(trial + 1));
+        offset = acknowledge_delay - 35000 + trial * 1250 + $urandom_range(1249);
+        if (offset < 0)
+          offset = $urandom_range(1249);
+        core_reset_on_acknowledge(address, written, offset, $urandom_range(2, 40));
+        read_way(address, word);
+        if (word !== written)
+          fail($sformatf("way read %h after the access repeated across a core reset, expected %h", word, written));
+
+        // The host hits after the sweep, on its block's reset descriptor
+        host_block[PAIR_HOST + 1] = 6'(trial + 1);
+        host_installed[PAIR_HOST + 1] = 1'b1;
+        traffic_hosts = {-1, PAIR_HOST + 1};
+        repeat (60) @(posedge clk_core);
+        traffic_hosts = {-1};
+        repeat (2) @(posedge clk_core);
+        host_installed[PAIR_HOST + 1] = 1'b0;
+      end
+      drain_traffic();
+
+      $display("core reset trials: acknowledge after %0d ps; reset with cfg_ack high %0d, rising %0d, before it %0d",
+               acknowledge_delay, reset_while_high, reset_while_rising, reset_before_acknowledge);
+      if (reset_while_high == 0 || reset_while_rising == 0)
+        fail("the core reset sweep missed cfg_ack high or rising");
+    end
 
     for (int rows = 1; rows <= MAX_BLOCK_ROWS; rows++)
       if (worst_latency[rows] > 0)
