@@ -1032,13 +1032,7 @@ module dacl_top_tb;
     expected.delete();
     repeat (10) @(posedge clk_core);
     rst_core_n = 1'b1;
-    for (int host = 0; host < HOSTS; host++)
-      host_installed[host] = 1'b0;
-    for (int block = 0; block < 64; block++) begin
-      model_base[block] = '0;
-      model_length[block] = '0;
-      model_default[block] = '0;
-    end
+    reset_model();
     start = cycle;
     wait (req_ready);
     if (cycle - start < 256)
