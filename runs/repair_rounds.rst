@@ -82,3 +82,43 @@ used the script of commit 6e0b702 and went on to the final database and reports 
 
 In a separate session on the top's final database with its SS SPEF, ``swap_slew_drivers`` swapped the AND2x2 behind
 ``port_buffer7149/A`` from RVT to LVT, and STA then counted no slew violation.
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit 2bf328e (release 1.0) ran both rounds at both levels, on 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Extracted after the first round
+     - Second round
+     - Final flow report
+   * - slice
+     - setup +10.18 ps, hold +5.48 ps, no slew pin
+     - wrote its input unchanged
+     - setup +10.18 ps at SS, hold +5.48 ps at FF; sign-off PASS
+   * - top
+     - setup +6.86 ps, hold -8.11 ps, no slew pin
+     - 8 hold buffers, 1 cell swapped in place; 16 nets routed again, 0 violations
+     - setup +14.41 ps at SS; hold -8.10 ps at SS and -2.24 ps at FF
+
+The first round's route at the slice stopped at ``g_lane[0].u_lane.rule[105]/D`` without an access point (FLW-0074)
+and finished in its resumed session. At the top, the second round's hold repair again reported every endpoint met
+(+0.037 ps) while the extracted wires then left 3 scan links missing hold, the worst
+``u_merge.line_default[4][6]`` to ``u_descriptors.g_descriptor[20].row_length[4]/SI`` (-8.10 ps at SS, -2.24 ps at
+FF). The repair put no cell on that link: it is the same fault as above, which a second round narrows but does not
+remove.
+
+Scan links padded outright
+--------------------------
+
+After the release commit, ``eco.tcl`` lists the scan links (``SI`` endpoints) that miss hold on the extracted wires
+before it repairs, and after the hold repair gives each one whose register still drives it a BUFx2 of the slowest
+flavour in front of ``SI`` (``pad_scan_links``). We tried it as a third round on a copy of the release top's
+``5_eco2.odb`` with its extracted SPEF: of the 3 links, the hold repair took 2 and ``pad_scan_links`` the third
+(``1 scan links given a buffer in front of SI``); 3 cells changed and 6 nets were routed again, and the detailed route
+ended with 0 violations. On that database's own extracted wires (``extract.tcl``, then one STA session a corner) setup
+was +14.26 ps at SS and hold +0.07 ps at SS and +0.06 ps at FF, with no slew or capacitance violation. That is a flow
+figure on a copy, not a sign-off run, and the release's flow does not have the change.

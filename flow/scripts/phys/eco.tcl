@@ -52,6 +52,16 @@ if {!$resume} {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > \
     $reports/${stage_out}_in_hold.rpt
   report_check_types -max_slew -max_capacitance -violators > $reports/${stage_out}_in_electrical.rpt
+
+  # Scan links that miss hold on the extracted wires
+  set scan_links {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[string match */SI $pin]} {
+      lappend scan_links $pin
+    }
+  }
+  utl::report "[llength $scan_links] scan links miss hold on the extracted wires"
 }
 
 # Whether the routed wires meet every limit that the repair works to: setup with scan_en at 0 and the level's
@@ -117,6 +127,27 @@ proc swap_slew_drivers {} {
   }
   return $swapped
 }
+# A scan link that missed hold on the extracted wires and still has its register as driver after the hold repair
+# gets a buffer of the slowest flavour in front of its SI pin. The repair times the nets around the cells that it
+# tries on placement estimates, and on the top of commit 2bf328e both rounds took such links for met and left them
+# (-8.1 ps at SS, runs/repair_rounds.rst). Shift timing has hundreds of ps of setup on these links.
+proc pad_scan_links {links before} {
+  set flavour [expr {"RVT" in $::env(PHYS_VT) ? "R" : [string map {VT ""} [lindex $::env(PHYS_VT) 0]]}]
+  set padded 0
+  foreach name $links {
+    set pin [get_pins -quiet $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$pin eq "" || [llength $driver] != 1 || \
+        ![dict exists $before [[[sta::sta_to_db_pin $driver] getInst] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$flavour -load_pins $pin -buffer_name scan_hold_$padded \
+      -net_name scan_hold_net_$padded
+    incr padded
+  }
+  utl::report "$padded scan links given a buffer in front of SI"
+}
+
 set slew_margin [expr {[info exists ::env(PHYS_ECO_SLEW_MARGIN)] ? $::env(PHYS_ECO_SLEW_MARGIN) : 0}]
 set setup_margin [expr {[info exists ::env(PHYS_ECO_SETUP_MARGIN)] ? $::env(PHYS_ECO_SETUP_MARGIN) : 0}]
 
@@ -164,6 +195,7 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
     repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $setup_margin
     unset_case_analysis [get_ports scan_en]
     repair_hold
+    pad_scan_links $scan_links $before
 
     # Legal places for new and resized cells, with every unchanged cell held where it is
     set changed {}
