@@ -303,3 +303,23 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (router)
      - 10,895 (design area)
      - repair_rounds.rst
+   * - Release 1.0: ``make signoff`` from a clean checkout of 2bf328e, both repair rounds
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +10.18
+     - 0
+     - +5.48
+     - 0
+     - 0 (router, both routes)
+     - 3,075.9
+     - release_1.0.rst
+   * - Release 1.0, the top over that slice
+     - top
+     - sign-off, SIGNOFF FAIL (slack)
+     - +14.41
+     - 0
+     - -8.10 (SS, 3 scan links)
+     - 0
+     - 0 (router, all routes)
+     - 3,247.8
+     - release_1.0.rst, repair_rounds.rst

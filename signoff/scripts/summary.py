@@ -45,14 +45,16 @@ def level_lines(report_path):
 
 
 def own_check_lines(report_path):
-    """Last line of one of the project's own reports, which says passed or failed"""
+    """Verdict line of one of the project's own reports, the last line that ends in passed or failed"""
     if not report_path.is_file():
         return f"FAIL {report_path.name}: missing", False
-    last = [line for line in report_path.read_text().splitlines() if line.strip()]
-    if not last:
-        return f"FAIL {report_path.name}: empty", False
-    passed = last[-1].rstrip().endswith("passed")
-    return f"{'PASS' if passed else 'FAIL'} {report_path.name}: {last[-1].strip()}", passed
+    # The flat timing reports put their worst paths after the verdict line
+    verdicts = [line.strip() for line in report_path.read_text().splitlines()
+                if line.rstrip().endswith(("passed", "failed"))]
+    if not verdicts:
+        return f"FAIL {report_path.name}: no line that says passed or failed", False
+    passed = verdicts[-1].endswith("passed")
+    return f"{'PASS' if passed else 'FAIL'} {report_path.name}: {verdicts[-1]}", passed
 
 
 def main():
