@@ -9,7 +9,7 @@ SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own Ope
 
 ![Routed top of release 1.0: the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out](runs/pewsey_dacl_routed.png)
 
-**Status: release 1.0 is out, and the top is not signed off.** Release 1.0 was made from commit 2bf328e by one
+**Status: release 1.0 is out, and the top is not signed off.** Release 1.0 was made from commit 2bf328e (tag `v1.0`) by one
 `make signoff` from a clean checkout with an empty build folder, in 17,434 s (4 h 51 min, runs/release_1.0.rst). The slice gives **SIGNOFF PASS** (29
 items passed: DRC, LVS, IR drop, clocks, routing, slack at +10.18 ps of setup and +5.48 ps of hold, electrical and
 record among them). The top gives **SIGNOFF FAIL** with 28 items passed and only slack failed: hold misses by 8.10 ps
