@@ -193,25 +193,29 @@ weaknesses were found while the interface document's table of requests that meet
        tree, and the session macros' buffers on a driver of their own. The hash and select are held for hold
        repair, so each request path is padded on its own branch.
      - runs/pewsey_dacl_macro_clock.rst: at global route the address window is +27.9 to +30.8 ps of setup and -1.5
-       to +3.7 ps of hold, where it was -69.4 ps of hold. The routed top's sign-off figures are in the README.
+       to +3.7 ps of hold, where it was -69.4 ps of hold. Release 1.0 (runs/release_1.0.rst): setup +14.41 ps at SS
+       over all paths in sign-off; the window itself was not reported separately. Closed for setup and hold.
    * - 23
      - Slice boundary: flat timing -122.3 and -176.4 ps into slices 2 and 3 at SS (3a90c3a).
      - high
      - Boundary budget in both directions (rows 19 and 21, specification, Slice boundary), and the shift mode's
        minimum input delay on the command inputs as in function.
-     - Flat timing on the final netlists and SPEF (``make checks CHECK_STAGE=final``), in the README's status.
+     - Flat timing on the sign-off netlists and SPEF in release 1.0 (``make checks CHECK_STAGE=signoff``): every
+       boundary met at SS and FF in both modes, worst +11.0 ps into slice 3. Closed.
    * - 24
      - Spine slew (6 pins at 351 ps) and clock slew at TT (62.1 ps on 4 pins).
      - medium
      - Spine repeaters at placement on M2 (row 21), clock leaves over 70 ps at SS upsized after global routing.
-     - Spine report at the routed top: worst 89.6 ps of 668 pins. Clock slew at TT: the top's sign-off run.
+     - Release 1.0: spine report worst 81.9 ps; clock slew at TT 54.9 ps at the top and 43.6 ps in the slice
+       (sign-off clocks item passes). Closed.
    * - 25
      - Slice setup -26.5 ps and 2 slew pins, with the repair round's route standing beside the M5 via stacks.
      - high
      - Keep-outs over the M5 straps, 40 ps of setup margin at global route, port buffers at placement, and a
        repair round that resumes in a new session after ``DRT-1231``.
-     - runs/dacl_slice_keepout.rst: the route and the repair round both reach 0 violations. Setup -0.29 ps on one
-       endpoint and two pins 2.8 and 3.8 ps over the slew limit are open.
+     - runs/dacl_slice_keepout.rst, runs/repair_rounds.rst: with a second repair round on the first round's
+       extracted wires the slice gives SIGNOFF PASS in release 1.0 (setup +10.18 ps, hold +5.48 ps, no slew pin).
+       Closed. The top's 3 scan links that miss hold in the same run are the open item of this class.
    * - 26
      - A ``clk_core`` reset alone while ``cfg_ack`` is high: ``cfg_ack`` falls while ``cfg_req`` is still high,
        and an access still requested after the clear sweep is carried out and acknowledged a second time.
