@@ -99,8 +99,8 @@ The test command is `make ci`. It runs the model's self-test, `signoff run --onl
 both levels, the four-state reset check in Icarus, the unit testbenches of the slice and the top, the release set-up
 and the withdrawn-shape check, synthesis of both levels, the slice's stages through detailed placement with the
 floorplan and scan check, and `signoff run --early` on the placed slice and on the top's netlist. The two function runs
-and the flow run go side by side. It ends with a line of passed and failed checks. `.ci/run` on a clean clone with an empty HOME took 658 s on 2bf328e and 744 s on 00f279d,
-each beside the release run on the same machine.
+and the flow run go side by side. It ends with a line of passed and failed checks. `.ci/run` on a clean clone with an empty HOME took 546 s on 5bda5b4 with the machine otherwise idle,
+and 658 s on 2bf328e and 744 s on 00f279d beside the release run.
 
 Other targets: `make bench` (all bench runs in Verilator), `make synth-slice synth-top`, `make phys-slice phys-slice-
 views phys-top` (floorplan to detailed placement), `make route-slice route-top` (clock tree to GDS), `make checks` (SLVT
