@@ -224,9 +224,15 @@ weaknesses were found while the interface document's table of requests that meet
        take such an access as done and lower ``cfg_req``.
      - Unit testbench (``tb/unit/run_unit.sh top`` in ``make ci``), "Core reset while cfg_ack is high or on its
        way": on seed 1, 12 resets with ``cfg_ack`` high and 9 with it rising show the documented outcome. The same
-       bench fails on seeds 2 and 12 of 16 in its older case "Replacement of block 6" ("no lookup used the old block
-       during the replacement"), where a lookup taken just before the bench marks the block as replaced is not
-       counted as old. That case's coverage is weak on those seeds, and CI runs seed 1.
+       bench failed on seeds 2 and 12 of 16 in its older case "Replacement of block 6" ("no lookup used the old block
+       during the replacement"). The cause was the bench's: it counted a result as old only if its lookup was taken
+       after the bench marked the block as replaced, and with hosts of other blocks in its traffic, on seed 2 the
+       last lookup of the old block left at the descriptor write's own edge (a trace of the drain counter on a
+       scratch copy), so the case had nothing to drain. The case now sends only hosts of the replaced block and
+       counts every result of the old version as old; seeds 1 to 16 pass with 8 old results each and ``cfg_ack`` at
+       the cycle of the last. A scratch copy of ``dacl_descriptors.sv`` whose drain counter takes half the block's
+       count fails it on all 16 seeds (seed 1: "descriptor write acknowledged at cycle 24639, old result at
+       24651").
    * - 27
      - The slice's unit testbench (``tb/unit/dacl_slice_tb.sv``) failed on the RTL with 747 errors. It had not changed
        since the first RTL (6570e16), where it failed too (655 errors at four lanes).

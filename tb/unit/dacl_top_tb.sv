@@ -285,6 +285,9 @@ module dacl_top_tb;
     logic [31:0] other;
     int          accepted;
     int          rows;
+    int          block;
+    logic [5:0]  port;
+    logic [7:0]  tag;
   } expected_t;
 
   expected_t expected [$];
@@ -313,6 +316,9 @@ module dacl_top_tb;
       if (host_installed[index] && host_key[index] == key)
         host = index;
     entry.accepted = cycle;
+    entry.block = -1;
+    entry.port = port;
+    entry.tag = tag;
     if (host < 0) begin
       entry.result = {2'b00, 1'b0, 1'b0, 6'd0, 6'd0, model_default[port], tag};
       entry.other = entry.result;
@@ -320,6 +326,7 @@ module dacl_top_tb;
     end else begin
       logic [5:0] block;
       block = host_block[host];
+      entry.block = int'(block);
       entry.result = block_result(tag, port, block, model_base[block], model_length[block]);
       entry.rows = rows_of(model_length[block]);
       entry.other = entry.result;
@@ -364,7 +371,10 @@ module dacl_top_tb;
           uncorrectable_results++;
         if (latency > worst_latency[entry.rows])
           worst_latency[entry.rows] = latency;
-        if (replaced_block >= 0 && res_data !== entry.result) begin
+        // A result of the old version counts as old whether its lookup was taken before or after the bench marked
+        // the block as replaced: the acknowledge follows the last of them (Block replacement, specification).
+        if (replaced_block >= 0 && entry.block == replaced_block &&
+            res_data === block_result(entry.tag, entry.port, 6'(entry.block), old_base, old_length)) begin
           old_results++;
           last_old_result = cycle;
         end
@@ -911,7 +921,7 @@ module dacl_top_tb;
     drain_traffic();
 
     // Replacement of block 6 under four-row traffic: rows 20 to 23 become rows 24 to 27
-    traffic_hosts = {5, 11, 17, 1, 0};
+    traffic_hosts = {5, 11, 17, 23};
     load_percent = 100;
     repeat (300) @(posedge clk_core);
     old_base = model_base[6];

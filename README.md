@@ -82,8 +82,8 @@ Known weaknesses:
   2.1 ps short of the 30 ps that the closure plan asks for; it was not measured separately in the release run, whose
   setup at SS is +14.41 ps over all paths.
 - A `clk_core` reset alone while `cfg_ack` is high lets `cfg_ack` fall while `cfg_req` is still high and repeats
-  the access (doc/design_review.rst, row 26). The top's unit testbench shows the documented outcome; the same bench
-  fails on seeds 2 and 12 of 16 in its older block-replacement case, and CI runs seed 1.
+  the access (doc/design_review.rst, row 26). The top's unit testbench shows the documented outcome and passes
+  whole on seeds 1 to 16 since its block-replacement case was reworked (same row); CI runs seed 1.
 - The slice's repair round with 10 ps and 10% margins did not settle in its detailed route, so the slice repairs to
   the limits and the top to the margins (runs/dacl_slice_keepout.rst).
 - The repair rounds time the nets around the cells they try on placement estimates, which replace the extracted
