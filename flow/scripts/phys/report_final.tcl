@@ -22,3 +22,10 @@ report_checks -path_delay $check -group_path_count 10 -fields {slew cap fanout} 
 if {$corner eq "ss" && [info exists ::env(PHYS_SPINE_BLOCK)]} {
   report_spine_slew $reports/6_final_spine_slew.rpt
 }
+
+# The session macros' address window: the worst path into the macros' address pins (PHYS_HOLD_CONE_PINS at the top),
+# setup at SS and hold at FF, which the closure plan judges apart from the rest
+if {[info exists ::env(PHYS_HOLD_CONE_PINS)] && $::env(PHYS_HOLD_CONE_PINS) ne ""} {
+  report_checks -path_delay $check -to [get_pins $::env(PHYS_HOLD_CONE_PINS)] -group_path_count 1 \
+    -fields {slew cap fanout} -digits 2 > $reports/6_final_${corner}_macro_address.rpt
+}
