@@ -12,6 +12,7 @@ PHYS_NORTH_PINS_FILE = flow/pins/north.txt
 # Stage outputs stay, so that a run restarts from the stage that changed
 .PRECIOUS: build/phys/%/4_1_cts.odb build/phys/%/4_cts.odb build/phys/%/5_grt.odb build/phys/%/5_route.odb \
 	build/phys/%/5_route.spef build/phys/%/5_eco.odb build/phys/%/5_eco.spef build/phys/%/5_eco2.odb \
+	build/phys/%/5_eco2.spef build/phys/%/5_eco3.odb \
 	build/phys/%/6_final.odb build/phys/%/6_final.def \
 	build/phys/%/6_final.v build/phys/%/6_final_ss.spef build/phys/%/6_final_tt.spef build/phys/%/6_final_ff.spef \
 	build/phys/%/6_final.gds build/phys/%/klayout.lyt build/phys/%/6_final.lef build/phys/%/6_final_slow.lib \
@@ -102,9 +103,18 @@ build/phys/%/5_eco.spef: $(PHYS_SCRIPTS)/extract.tcl build/phys/%/5_eco.odb
 build/phys/%/5_eco2.odb: $(PHYS_SCRIPTS)/eco.tcl $(ECO_PREREQUISITES) build/phys/%/5_eco.odb build/phys/%/5_eco.spef
 	$(call eco_round,5_eco,5_eco2)
 
+# The third round takes what the second round's new routes moved: on the top of commit 897043e two scan links that
+# the second round left at +0.07 and +0.29 ps of hold at FF ended at -0.49 and -0.27 ps (runs/repair_rounds.rst).
+build/phys/%/5_eco2.spef: $(PHYS_SCRIPTS)/extract.tcl build/phys/%/5_eco2.odb
+	PHYS_EXTRACT_STAGE=5_eco2 $(PHYS_OPENROAD) $< 2>&1 | tee build/phys/$*/logs/5_eco2_extract.log; \
+		exit $${PIPESTATUS[0]}
+
+build/phys/%/5_eco3.odb: $(PHYS_SCRIPTS)/eco.tcl $(ECO_PREREQUISITES) build/phys/%/5_eco2.odb build/phys/%/5_eco2.spef
+	$(call eco_round,5_eco2,5_eco3)
+
 # Fill and the final database, written before any extraction
 build/phys/%/6_final.odb build/phys/%/6_final.def &: $(PHYS_SCRIPTS)/finish.tcl $(PHYS_SCRIPTS)/keepouts.tcl \
-		build/phys/%/5_eco2.odb
+		build/phys/%/5_eco3.odb
 	$(call route_stage,$(PHYS_OPENROAD),6_final)
 
 # Netlist and parasitics

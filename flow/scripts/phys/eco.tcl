@@ -11,13 +11,14 @@ source [file dirname [info script]]/port_buffers.tcl
 source [file dirname [info script]]/keepouts.tcl
 set ::clock_tree_built 1
 # The round reads a routed stage and its extracted parasitics (PHYS_ECO_IN, 5_route by default) and writes its own
-# (PHYS_ECO_OUT, 5_eco by default). A second round (5_eco to 5_eco2) repairs what the first left on the extracted
-# wires of its own repairs.
+# (PHYS_ECO_OUT, 5_eco by default). A second and a third round (5_eco to 5_eco2, 5_eco2 to 5_eco3) repair what the
+# round before left on the extracted wires of its own repairs.
 set stage_in [expr {[info exists ::env(PHYS_ECO_IN)] ? $::env(PHYS_ECO_IN) : "5_route"}]
 set stage_out [expr {[info exists ::env(PHYS_ECO_OUT)] ? $::env(PHYS_ECO_OUT) : "5_eco"}]
 # A detailed route that stopped at a pin without an access point goes on in a new session, from the database that
 # it wrote then (PHYS_ECO_RESUME)
 set resume [expr {[info exists ::env(PHYS_ECO_RESUME)] && $::env(PHYS_ECO_RESUME)}]
+set scan_hold_margin [expr {[info exists ::env(PHYS_ECO_SCAN_HOLD_MARGIN)] ? $::env(PHYS_ECO_SCAN_HOLD_MARGIN) : 0}]
 load_stage [expr {$resume ? "${stage_out}_resume.odb" : "$stage_in.odb"}] {ss ff} 0
 
 set reports $results/reports
@@ -53,28 +54,31 @@ if {!$resume} {
     $reports/${stage_out}_in_hold.rpt
   report_check_types -max_slew -max_capacitance -violators > $reports/${stage_out}_in_electrical.rpt
 
-  # Scan links that miss hold on the extracted wires
+  # Scan links that miss hold on the extracted wires, or meet it by less than PHYS_ECO_SCAN_HOLD_MARGIN (ps). On the
+  # top of commit 897043e the second round's new routes took two links at FF from +0.07 and +0.29 ps to -0.49 and
+  # -0.27 ps (runs/repair_rounds.rst), so a link with less than the margin is padded too.
   set scan_links {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $scan_hold_margin -group_path_count 5000 \
+      -endpoint_path_count 1] {
     set pin [get_full_name [get_property $path endpoint]]
     if {[string match */SI $pin]} {
       lappend scan_links $pin
     }
   }
-  utl::report "[llength $scan_links] scan links miss hold on the extracted wires"
+  utl::report "[llength $scan_links] scan links have less than $scan_hold_margin ps of hold on the extracted wires"
 }
 
 # Whether the routed wires meet every limit that the repair works to: setup with scan_en at 0 and the level's
-# setup margin, hold with scan_en free, slew and capacitance
-proc routed_clean {setup_margin} {
+# setup margin, hold with scan_en free, every scan link's hold margin, slew and capacitance
+proc routed_clean {setup_margin links} {
   set_case_analysis 0 [get_ports scan_en]
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   unset_case_analysis [get_ports scan_en]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  utl::report [format "Setup %.2f ps (margin %s ps), hold %.2f ps, %d slew and capacitance violations" $setup \
-    $setup_margin $hold $electrical]
-  return [expr {$setup >= $setup_margin && $hold >= 0 && $electrical == 0}]
+  utl::report [format "Setup %.2f ps (margin %s ps), hold %.2f ps, %d scan links under their margin, %d slew and\
+    capacitance violations" $setup $setup_margin $hold $links $electrical]
+  return [expr {$setup >= $setup_margin && $hold >= 0 && $links == 0 && $electrical == 0}]
 }
 # Drivers of pins over the slew limit that the repair leaves, swapped to the next faster flavour of PHYS_VT in place.
 # On the routed top of commit 25257a5 repair_design found no violation while STA counted one pin at 320.18 ps
@@ -127,7 +131,7 @@ proc swap_slew_drivers {} {
   }
   return $swapped
 }
-# A scan link that missed hold on the extracted wires and still has its register as driver after the hold repair
+# A scan link under its hold margin on the extracted wires that still has its register as driver after the hold repair
 # gets a buffer of the slowest flavour in front of its SI pin. The repair times the nets around the cells that it
 # tries on placement estimates, and on the top of commit 2bf328e both rounds took such links for met and left them
 # (-8.1 ps at SS, runs/repair_rounds.rst). Shift timing has hundreds of ps of setup on these links.
@@ -168,7 +172,7 @@ proc same_footprint {old new} {
 if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   utl::report "The repair is left out at this level; the routed database goes on unchanged."
   write_db $results/$stage_out.odb
-} elseif {!$resume && $stage_in ne "5_route" && [routed_clean $setup_margin]} {
+} elseif {!$resume && $stage_in ne "5_route" && [routed_clean $setup_margin [llength $scan_links]]} {
   # A later round on wires that already meet every limit changes nothing
   utl::report "The extracted wires of $stage_in meet the repair's limits; the database goes on unchanged."
   write_db $results/$stage_out.odb

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/keepouts.tcl
 set ::clock_tree_built 1
-load_stage 5_eco2.odb ss
+load_stage 5_eco3.odb ss
 
 # Fill every free site of the rows. Decap cells are left out, because placed after routing their M1 can break
 # spacing to the signal wires.
