@@ -215,7 +215,10 @@ weaknesses were found while the interface document's table of requests that meet
        repair round that resumes in a new session after ``DRT-1231``.
      - runs/dacl_slice_keepout.rst, runs/repair_rounds.rst: with a second repair round on the first round's
        extracted wires the slice gives SIGNOFF PASS in release 1.0 (setup +10.18 ps, hold +5.48 ps, no slew pin).
-       Closed. The top's 3 scan links that miss hold in the same run are the open item of this class.
+       Closed; release 1.1 gives the slice SIGNOFF PASS again with the same figures. The top's scan links that miss
+       hold are the open item of this class: 3 links by up to 8.10 ps in release 1.0, 2 links by 0.49 ps at FF in
+       release 1.1 (runs/release_1.1.rst), and the slack item passes on a copy of the release 1.1 top after a third
+       round with a 2 ps scan-link margin (runs/repair_rounds.rst, not a full sign-off run).
    * - 26
      - A ``clk_core`` reset alone while ``cfg_ack`` is high: ``cfg_ack`` falls while ``cfg_req`` is still high,
        and an access still requested after the clear sweep is carried out and acknowledged a second time.

@@ -323,3 +323,34 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (router, all routes)
      - 3,247.8
      - release_1.0.rst, repair_rounds.rst
+   * - Release 1.1: ``make signoff`` from a clean checkout of 897043e, stopped once by the out-of-memory killer and
+       resumed
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +10.18
+     - 0
+     - +5.48
+     - 0
+     - 0 (router, both routes)
+     - 3,075.9
+     - release_1.1.rst
+   * - Release 1.1, the top over that slice
+     - top
+     - sign-off, SIGNOFF FAIL (slack)
+     - +14.67
+     - 0
+     - -0.49 (FF, 2 scan links)
+     - 0
+     - 0 (router, all routes)
+     - 3,248
+     - release_1.1.rst, repair_rounds.rst
+   * - Third repair round with a 2 ps scan-link margin (df76daf) on a copy of the release 1.1 top
+     - top
+     - final flow report; ``signoff run --only slack`` PASS
+     - +14.54
+     - 0
+     - +0.20
+     - 0
+     - 0 (router)
+     - -
+     - repair_rounds.rst

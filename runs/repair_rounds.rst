@@ -122,3 +122,54 @@ flavour in front of ``SI`` (``pad_scan_links``). We tried it as a third round on
 ended with 0 violations. On that database's own extracted wires (``extract.tcl``, then one STA session a corner) setup
 was +14.26 ps at SS and hold +0.07 ps at SS and +0.06 ps at FF, with no slew or capacitance violation. That is a flow
 figure on a copy, not a sign-off run, and the release's flow does not have the change.
+
+Release 1.1 and a third round
+-----------------------------
+
+``make signoff`` from a clean checkout of commit 897043e (release 1.1, release_1.1.rst) ran both rounds with
+``pad_scan_links``. The slice's rounds padded nothing (0 links under 0 ps) and its final DEF equals release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Extracted input
+     - Repair
+     - Result
+   * - First round
+     - setup -16.88 ps, hold -14.01 ps, 29 scan links under 0 ps, 1 slew pin
+     - 29 hold buffers, 3 links padded
+     - routed, 0 violations
+   * - Second round
+     - setup +3.64 ps, hold -0.85 ps, 9 links under 0 ps
+     - 9 hold buffers, 2 cells swapped in place, 0 links padded
+     - routed, 0 violations
+   * - Final flow report
+     - setup +14.67 ps at SS, hold -0.49 ps at FF (2 links)
+     -
+     - sign-off: hold -0.491 ps at FF, the same two links
+
+The two links that missed were not among the second round's repairs: on its input they had +0.07 and +0.29 ps at FF,
+and its new routes moved them by up to 0.56 ps. At FF on the input of that round, 39 links had under 1 ps, 80 under
+2 ps and 123 under 3 ps; on the final, 22, 53 and 109.
+
+A margin for scan links, and a third round: ``eco.tcl`` now lists the links with less hold than
+``PHYS_ECO_SCAN_HOLD_MARGIN`` (2 ps at the top, about four times the largest move seen; 0 at the slice, which is
+signed off) and pads those that the hold repair leaves; a round whose input has a link under the margin is not
+clean; and a third round (5_eco2 to 5_eco3) follows the second. We ran that third round, with the scripts of df76daf,
+on a copy of the release's top (``5_eco2.odb`` and its extracted SPEF), then the finishing, netlist and parasitics
+stages and the final report:
+
+- input: setup +14.67 ps, hold -0.49 ps, 57 links under 2 ps; the hold repair took 2 of them and
+  ``pad_scan_links`` 55; 57 cells changed, 114 nets routed again, 0 violations after the detailed route (28 min on
+  12 threads, peak 23.8 GB);
+- final flow report: setup +14.54 ps at SS, hold +0.20 ps at FF and +3.59 ps at SS; the worst hold is now a
+  functional path with no logic between two registers, ``u_merge.line_default[6][3]`` to
+  ``u_merge.line_default[7][3]/D``, which the round did not touch and which had no miss on its input;
+- ``signoff run signoff/pewsey_dacl.toml --only slack -D build=<copy>``: slack PASS, 42 of 42 items, setup
+  +0.014543 ns and hold +0.0002 ns.
+
+That is the slack item alone on a copy, not a sign-off of the top: the other items were not run on it, and the
+release's flow had rounds 1 and 2 without the margin, which the next ``make signoff`` will have. The worst hold that remains,
++0.20 ps, is on a path that the margin does not cover (it holds for scan links only), so a move like those above can
+take it under 0 ps in the next run.
