@@ -7,9 +7,9 @@ action of the first match to the policer as a 32-bit result. The top level `pews
 descriptors, admission and merge, over four copies of the hardened rule slice `dacl_slice`. It is written in
 SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own OpenROAD stages from the floorplan on.
 
-![Routed top of release 1.0: the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out](runs/pewsey_dacl_routed.png)
+![Routed top of release 1.1 (drawn the same, byte for byte, from release 1.0): the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out](runs/pewsey_dacl_routed.png)
 
-**Status: release 1.1 is made, and the top is not signed off.** Release 1.1 was made from commit 897043e by one
+**Status: release 1.1 is made, and the top is not signed off.** Release 1.1 was made from commit 897043e (tag `v1.1`) by one
 `make signoff` from a clean checkout with an empty build folder (runs/release_1.1.rst). The run was stopped once by the
 out-of-memory killer in the top's second repair round, with a CI run beside it, and went on in the same checkout: 18,072
 s of the two parts. The slice gives **SIGNOFF PASS** (30 items passed, the lock among them; the same layout and figures
@@ -31,7 +31,7 @@ item by 8.10 ps on three other links.
 
 ## Targets and results
 
-The picture is drawn from the release 1.0 top's DEF with the supply straps left out (`make build/phys/pewsey_dacl/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from the release 1.1 run of commit 897043e (runs/release_1.1.rst) where the row names release 1.1, and from release 1.0 (commit 2bf328e, runs/release_1.0.rst) or the run named otherwise.
+The picture is drawn from the release 1.1 top's DEF, as from release 1.0's, with the supply straps left out (`make build/phys/pewsey_dacl/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from the release 1.1 run of commit 897043e (runs/release_1.1.rst) where the row names release 1.1, and from release 1.0 (commit 2bf328e, runs/release_1.0.rst) or the run named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,7 +103,7 @@ both levels, the four-state reset check in Icarus, the unit testbenches of the s
 and the withdrawn-shape check, synthesis of both levels, the slice's stages through detailed placement with the
 floorplan and scan check, and `signoff run --early` on the placed slice and on the top's netlist. The two function runs
 and the flow run go side by side. It ends with a line of passed and failed checks. `.ci/run` on a clean clone with an empty HOME took 546 s on 5bda5b4 with the machine otherwise idle,
-658 s on 2bf328e and 744 s on 00f279d beside the release 1.0 run, and 624 s on a8cdf0c beside the release 1.1 run
+658 s on 2bf328e and 744 s on 00f279d beside the release 1.0 run, 624 s on a8cdf0c beside the release 1.1 run, and 542 s on a0e11a7 (10 of 10) with the machine otherwise idle
 (whose top repair round it pushed out of memory: run CI and `make signoff` one at a time on a 47 GB machine).
 
 Other targets: `make bench` (all bench runs in Verilator), `make synth-slice synth-top`, `make phys-slice phys-slice-
