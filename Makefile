@@ -173,10 +173,12 @@ $(TOP_PHYS)/%: export PHYS_HOLD_MARGIN = 0
 # repairs to the limits.
 $(TOP_PHYS)/%: export PHYS_ECO_SETUP_MARGIN = 10
 $(TOP_PHYS)/%: export PHYS_ECO_SLEW_MARGIN = 10
-# Scan links with less than 2 ps of hold on the extracted wires are padded in each repair round. The new routes of a
-# round moved two untouched links of the top by up to 0.56 ps at FF (runs/repair_rounds.rst, release 1.1). The
-# slice, signed off with no link under 0 ps in its rounds, keeps a margin of 0.
-$(TOP_PHYS)/%: export PHYS_ECO_SCAN_HOLD_MARGIN = 2
+# Register inputs (scan links, and data inputs with more than PHYS_HOLD_BRANCH_SLACK of setup) with less than 2 ps of
+# hold on the extracted wires are padded in each repair round. The new routes of a round moved two untouched scan
+# links of the top by up to 0.56 ps at FF (runs/repair_rounds.rst, release 1.1), and a third round with the margin
+# on scan links alone left a data input at +0.20 ps. The slice, signed off with no input under 0 ps in its rounds,
+# keeps a margin of 0.
+$(TOP_PHYS)/%: export PHYS_ECO_LINK_HOLD_MARGIN = 2
 $(TOP_PHYS)/%: PHYS_IMAGE_STRAPS = M8 M9
 
 # Slice floorplan

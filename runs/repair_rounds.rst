@@ -173,3 +173,17 @@ That is the slack item alone on a copy, not a sign-off of the top: the other ite
 release's flow had rounds 1 and 2 without the margin, which the next ``make signoff`` will have. The worst hold that remains,
 +0.20 ps, is on a path that the margin does not cover (it holds for scan links only), so a move like those above can
 take it under 0 ps in the next run.
+
+The margin for every register input
+-----------------------------------
+
+The copy's third round left its worst hold on a data input, so the margin now covers register data inputs as well as
+scan links: ``eco.tcl`` lists every register ``SI`` or ``D`` pin with less hold than ``PHYS_ECO_LINK_HOLD_MARGIN``
+(the former scan-link margin, still 2 ps at the top and 0 at the slice) and pads it in front with a slow buffer
+(``pad_links``), as long as the hold repair left its old driver and, for a data input, its setup slack in the
+functional mode is above ``PHYS_HOLD_BRANCH_SLACK`` (40 ps). Macro pins stay with the hold repair and its held cones.
+A probe of the copy's final database and extracted wires at FF (OpenROAD, function SDC, FF views only) counted 12
+data inputs and 19 scan links under 2 ps; among the data inputs without a port in their fan-in,
+``u_merge.line_default[7][3]`` (+0.20 ps), ``[6][2]`` (+0.45 ps), ``u_issue.g_queue[3].entry_item[31]``
+(+0.50 ps), ``[131]`` (+1.09 ps) and ``[130]`` (+1.29 ps). The probe's port paths differ from the flow's report,
+which times the ports with the flow's budgets, so its port figures are not quoted here.

@@ -18,7 +18,8 @@ set stage_out [expr {[info exists ::env(PHYS_ECO_OUT)] ? $::env(PHYS_ECO_OUT) : 
 # A detailed route that stopped at a pin without an access point goes on in a new session, from the database that
 # it wrote then (PHYS_ECO_RESUME)
 set resume [expr {[info exists ::env(PHYS_ECO_RESUME)] && $::env(PHYS_ECO_RESUME)}]
-set scan_hold_margin [expr {[info exists ::env(PHYS_ECO_SCAN_HOLD_MARGIN)] ? $::env(PHYS_ECO_SCAN_HOLD_MARGIN) : 0}]
+# Hold margin (ps) for register inputs, scan and data alike, in the repair rounds (PHYS_ECO_LINK_HOLD_MARGIN)
+set link_hold_margin [expr {[info exists ::env(PHYS_ECO_LINK_HOLD_MARGIN)] ? $::env(PHYS_ECO_LINK_HOLD_MARGIN) : 0}]
 load_stage [expr {$resume ? "${stage_out}_resume.odb" : "$stage_in.odb"}] {ss ff} 0
 
 set reports $results/reports
@@ -54,29 +55,47 @@ if {!$resume} {
     $reports/${stage_out}_in_hold.rpt
   report_check_types -max_slew -max_capacitance -violators > $reports/${stage_out}_in_electrical.rpt
 
-  # Scan links that miss hold on the extracted wires, or meet it by less than PHYS_ECO_SCAN_HOLD_MARGIN (ps). On the
-  # top of commit 897043e the second round's new routes took two links at FF from +0.07 and +0.29 ps to -0.49 and
-  # -0.27 ps (runs/repair_rounds.rst), so a link with less than the margin is padded too.
-  set scan_links {}
-  foreach path [find_timing_paths -path_delay min -slack_max $scan_hold_margin -group_path_count 5000 \
+  # Register inputs (scan and data) that miss hold on the extracted wires, or meet it by less than
+  # PHYS_ECO_LINK_HOLD_MARGIN (ps), with setup slack above PHYS_HOLD_BRANCH_SLACK in the functional mode. On the top
+  # of commit 897043e the second round's new routes took two scan links at FF from +0.07 and +0.29 ps to -0.49 and
+  # -0.27 ps, and on a copy of that top a third round with a margin on scan links alone left a register-to-register
+  # data path without logic at +0.20 ps (u_merge.line_default[6][3] to [7][3]/D, runs/repair_rounds.rst). The new
+  # routes move untouched paths of either kind, so a link under the margin is padded too. Macro pins are left to the
+  # hold repair and its held cones.
+  set links {}
+  set setup_short 0
+  foreach path [find_timing_paths -path_delay min -slack_max $link_hold_margin -group_path_count 5000 \
       -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $path endpoint]]
-    if {[string match */SI $pin]} {
-      lappend scan_links $pin
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![regexp {/(SI|D)$} $name] || ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isSequential]} {
+      continue
     }
+    lappend links $name
   }
-  utl::report "[llength $scan_links] scan links have less than $scan_hold_margin ps of hold on the extracted wires"
+  set_case_analysis 0 [get_ports scan_en]
+  set links [lmap name $links {
+    if {[string match */D $name] && [get_property [get_pins $name] slack_max] <= $::env(PHYS_HOLD_BRANCH_SLACK)} {
+      incr setup_short
+      continue
+    }
+    set name
+  }]
+  unset_case_analysis [get_ports scan_en]
+  utl::report "[llength $links] register inputs have less than $link_hold_margin ps of hold on the extracted wires and\
+    room for a buffer; $setup_short more have no more than $::env(PHYS_HOLD_BRANCH_SLACK) ps of setup and are left\
+    to the hold repair"
 }
 
 # Whether the routed wires meet every limit that the repair works to: setup with scan_en at 0 and the level's
-# setup margin, hold with scan_en free, every scan link's hold margin, slew and capacitance
+# setup margin, hold with scan_en free, every register input's hold margin, slew and capacitance
 proc routed_clean {setup_margin links} {
   set_case_analysis 0 [get_ports scan_en]
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   unset_case_analysis [get_ports scan_en]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  utl::report [format "Setup %.2f ps (margin %s ps), hold %.2f ps, %d scan links under their margin, %d slew and\
+  utl::report [format "Setup %.2f ps (margin %s ps), hold %.2f ps, %d register inputs under their margin, %d slew and\
     capacitance violations" $setup $setup_margin $hold $links $electrical]
   return [expr {$setup >= $setup_margin && $hold >= 0 && $links == 0 && $electrical == 0}]
 }
@@ -131,11 +150,12 @@ proc swap_slew_drivers {} {
   }
   return $swapped
 }
-# A scan link under its hold margin on the extracted wires that still has its register as driver after the hold repair
-# gets a buffer of the slowest flavour in front of its SI pin. The repair times the nets around the cells that it
-# tries on placement estimates, and on the top of commit 2bf328e both rounds took such links for met and left them
-# (-8.1 ps at SS, runs/repair_rounds.rst). Shift timing has hundreds of ps of setup on these links.
-proc pad_scan_links {links before} {
+# A register input under its hold margin on the extracted wires that still has its old driver after the hold repair
+# gets a buffer of the slowest flavour in front of it. The repair times the nets around the cells that it tries on
+# placement estimates, and on the top of commit 2bf328e both rounds took such scan links for met and left them
+# (-8.1 ps at SS, runs/repair_rounds.rst). Shift timing has hundreds of ps of setup on scan links, and data inputs are
+# taken only with more setup slack than PHYS_HOLD_BRANCH_SLACK.
+proc pad_links {links before} {
   set flavour [expr {"RVT" in $::env(PHYS_VT) ? "R" : [string map {VT ""} [lindex $::env(PHYS_VT) 0]]}]
   set padded 0
   foreach name $links {
@@ -145,11 +165,11 @@ proc pad_scan_links {links before} {
         ![dict exists $before [[[sta::sta_to_db_pin $driver] getInst] getName]]} {
       continue
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$flavour -load_pins $pin -buffer_name scan_hold_$padded \
-      -net_name scan_hold_net_$padded
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$flavour -load_pins $pin -buffer_name link_hold_$padded \
+      -net_name link_hold_net_$padded
     incr padded
   }
-  utl::report "$padded scan links given a buffer in front of SI"
+  utl::report "$padded register inputs given a buffer in front of them"
 }
 
 set slew_margin [expr {[info exists ::env(PHYS_ECO_SLEW_MARGIN)] ? $::env(PHYS_ECO_SLEW_MARGIN) : 0}]
@@ -172,7 +192,7 @@ proc same_footprint {old new} {
 if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
   utl::report "The repair is left out at this level; the routed database goes on unchanged."
   write_db $results/$stage_out.odb
-} elseif {!$resume && $stage_in ne "5_route" && [routed_clean $setup_margin [llength $scan_links]]} {
+} elseif {!$resume && $stage_in ne "5_route" && [routed_clean $setup_margin [llength $links]]} {
   # A later round on wires that already meet every limit changes nothing
   utl::report "The extracted wires of $stage_in meet the repair's limits; the database goes on unchanged."
   write_db $results/$stage_out.odb
@@ -199,7 +219,7 @@ if {[info exists ::env(PHYS_ECO)] && !$::env(PHYS_ECO)} {
     repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $setup_margin
     unset_case_analysis [get_ports scan_en]
     repair_hold
-    pad_scan_links $scan_links $before
+    pad_links $links $before
 
     # Legal places for new and resized cells, with every unchanged cell held where it is
     set changed {}
