@@ -187,3 +187,19 @@ data inputs and 19 scan links under 2 ps; among the data inputs without a port i
 ``u_merge.line_default[7][3]`` (+0.20 ps), ``[6][2]`` (+0.45 ps), ``u_issue.g_queue[3].entry_item[31]``
 (+0.50 ps), ``[131]`` (+1.09 ps) and ``[130]`` (+1.29 ps). The probe's port paths differ from the flow's report,
 which times the ports with the flow's budgets, so its port figures are not quoted here.
+
+We ran the third round again with the scripts of 348fb89 on the same copy (``5_eco2.odb`` and its SPEF of the
+release 1.1 top, 4 threads for the round), then the finishing, netlist and parasitics stages and the final report:
+
+- input: setup +14.67 ps, hold -0.49 ps, 62 register inputs under 2 ps (57 scan links, 5 data inputs), none left
+  out for want of setup slack; the hold repair inserted 2 hold buffers and ``pad_links`` 60 buffers; 62 cells
+  changed, 124 nets routed again, 0 violations after the detailed route (303, 257, 255, then 0 violations; 1 h 10 min
+  on 4 threads, peak 19.3 GB);
+- final flow report: setup +14.54 ps at SS, hold +1.42 ps at FF (worst: the scan link
+  ``u_issue.g_queue[1].entry_item[8]`` to ``u_issue.g_queue[2].entry_item[8]/SI``, which was not under the margin on
+  the round's input) and +3.59 ps at SS; the session macros' address window +27.97 ps of setup at SS and +5.82 ps
+  of hold at FF;
+- ``signoff run signoff/pewsey_dacl.toml --only slack -D build=<copy>``: slack PASS, 42 of 42 items, setup
+  +0.014544 ns and hold +0.00142 ns (749 s).
+
+As before, that is the slack item alone on a copy whose rounds 1 and 2 ran without the margin.
