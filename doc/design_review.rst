@@ -218,7 +218,9 @@ weaknesses were found while the interface document's table of requests that meet
        Closed; release 1.1 gives the slice SIGNOFF PASS again with the same figures. The top's scan links that miss
        hold are the open item of this class: 3 links by up to 8.10 ps in release 1.0, 2 links by 0.49 ps at FF in
        release 1.1 (runs/release_1.1.rst), and the slack item passes on a copy of the release 1.1 top after a third
-       round with a 2 ps scan-link margin (runs/repair_rounds.rst, not a full sign-off run).
+       round with a 2 ps scan-link margin (runs/repair_rounds.rst, not a full sign-off run). In the release 1.2 run of
+       348fb89, with the 2 ps margin on register data inputs and scan links in every round, the top's slack item
+       passes (hold +2.08 ps, setup +18.46 ps; runs/release_1.2.rst).
    * - 26
      - A ``clk_core`` reset alone while ``cfg_ack`` is high: ``cfg_ack`` falls while ``cfg_req`` is still high,
        and an access still requested after the clear sweep is carried out and acknowledged a second time.

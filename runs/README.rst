@@ -354,3 +354,33 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (router)
      - -
      - repair_rounds.rst
+   * - Third repair round with the 2 ps margin on register data inputs and scan links (348fb89) on the same copy
+     - top
+     - final flow report; ``signoff run --only slack`` PASS
+     - +14.54
+     - 0
+     - +1.42
+     - 0
+     - 0 (router)
+     - -
+     - repair_rounds.rst
+   * - Release 1.2 run: ``make signoff`` from a clean checkout of 348fb89
+     - slice
+     - sign-off, SIGNOFF PASS; ``--release`` PASS
+     - +10.18
+     - 0
+     - +5.48
+     - 0
+     - 0 (router, both routes)
+     - 3,075.9
+     - release_1.2.rst
+   * - Release 1.2 run, the top over that slice
+     - top
+     - sign-off, SIGNOFF FAIL (coverage: bench build stopped by signal 9 beside a CI run; slack passed)
+     - +18.46
+     - 0
+     - +2.08
+     - 0
+     - 0 (router, all routes)
+     - 3,254.3
+     - release_1.2.rst

@@ -9,38 +9,31 @@ SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own Ope
 
 ![Routed top of release 1.1 (drawn the same, byte for byte, from release 1.0): the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out](runs/pewsey_dacl_routed.png)
 
-**Status: release 1.1 is made, and the top is not signed off.** Release 1.1 was made from commit 897043e (tag `v1.1`) by one
-`make signoff` from a clean checkout with an empty build folder (runs/release_1.1.rst). The run was stopped once by the
-out-of-memory killer in the top's second repair round, with a CI run beside it, and went on in the same checkout: 18,072
-s of the two parts. The slice gives **SIGNOFF PASS** (30 items passed, the lock among them; the same layout and figures
-as release 1.0: setup +10.18 ps, hold +5.48 ps). The top gives **SIGNOFF FAIL** with 29 items passed and only slack
-failed: hold misses by 0.49 ps at FF, in func and shift, on 2 scan links (`u_issue.g_queue[2].entry_item[31]` to
-`u_issue.g_queue[1].entry_item[31]/SI`, and `[35]` by 0.27 ps); setup is met at every corner (+14.67 ps at SS), and
-DRC, LVS, IR drop (1.58%), electrical, clocks, macros, levels, lock and record pass. Every own check passes on the
-release databases: flat timing at SS and FF in both modes, scan shift through every chain of both levels, the SLVT
-share (1.50%), the floorplan figures and the withdrawn-shape check. The summary ends "sign-off summary: failed", and
-`make signoff` exits non-zero, as it must while a level is not signed off.
+**Status: release 1.2 is being made; the slice is signed off and the top has passed every item but one.** Release 1.2
+runs from commit 348fb89 by one `make signoff` from a clean checkout with an empty build folder (runs/release_1.2.rst).
+The slice gives **SIGNOFF PASS** (30 items passed, the lock among them; setup +10.18 ps, hold +5.48 ps, as in
+releases 1.0 and 1.1), and `signoff run --release` on it passed too. The top passed 29 items, slack among them
+(setup +18.46 ps at SS, hold +2.08 ps), and gave **SIGNOFF FAIL** on coverage alone: the coverage bench's Verilator
+build was stopped by signal 9 while a CI run, started by hand beside the release run, took the machine's memory.
+The top's sign-off run is being repeated in the same clone; until it passes, the top is not signed off.
 
-The two links were not touched by the second repair round: its new routes moved them from +0.07 and +0.29 ps to under
-0 ps. Commit df76daf, after the release, pads every scan link with less than 2 ps of hold at the top and adds a third
-round. That third round, run on a copy of the release top with the rest of the flow after it, gave hold +0.20 ps at FF
-and setup +14.54 ps, and `signoff run --only slack` on that copy passed (42 of 42 items; runs/repair_rounds.rst). That
-is one sign-off item on a copy, not a sign-off of the top: the next `make signoff` decides it, and signoff/pending
-holds the top's slack row until then. Release 1.0 (tag `v1.0`, commit 2bf328e, runs/release_1.0.rst) failed the same
-item by 8.10 ps on three other links.
+The hold margin of 348fb89 for register data inputs and scan links took the top's hold from -0.49 ps in release 1.1
+to +2.08 ps: its three repair rounds padded 77 and then 21 register inputs, and the third found nothing under 2 ps
+(runs/release_1.2.rst, runs/repair_rounds.rst). Release 1.1 (tag `v1.1`, commit 897043e, runs/release_1.1.rst) and
+release 1.0 (tag `v1.0`, commit 2bf328e, runs/release_1.0.rst) failed the top's slack on scan-link hold.
 
 ## Targets and results
 
-The picture is drawn from the release 1.1 top's DEF, as from release 1.0's, with the supply straps left out (`make build/phys/pewsey_dacl/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from the release 1.1 run of commit 897043e (runs/release_1.1.rst) where the row names release 1.1, and from release 1.0 (commit 2bf328e, runs/release_1.0.rst) or the run named otherwise.
+The picture is drawn from the release 1.1 top's DEF, as from release 1.0's, with the supply straps left out (`make build/phys/pewsey_dacl/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from the release 1.2 run of commit 348fb89 (runs/release_1.2.rst) where the row names it, from release 1.1 (commit 897043e, runs/release_1.1.rst) or release 1.0 (commit 2bf328e, runs/release_1.0.rst), or the run named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice +10.18 ps; top +14.67 ps (signoff) | release 1.1 |
-| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better at every corner | slice +5.48 ps; top -0.49 ps at FF on 2 scan links (signoff); +0.20 ps at FF after a third repair round on a copy (`signoff run --only slack`) | release 1.1; runs/repair_rounds.rst |
-| Session macros' address window | 30 ps of setup at SS after hold repair | +28.00 ps of setup at SS, +5.75 ps of hold at FF (final report on the routed top, typical macro view) | release 1.1 databases, report of a8cdf0c |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice +10.18 ps; top +18.46 ps (signoff) | release 1.2 run |
+| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better at every corner | slice +5.48 ps; top +2.08 ps at SS, +2.09 ps at FF (signoff) | release 1.2 run |
+| Session macros' address window | 30 ps of setup at SS after hold repair | +28.43 ps of setup at SS, +6.18 ps of hold at FF (final report on the routed top, typical macro view) | release 1.2 run, final flow report |
 | Slew at slice data pins | at most 100 ps at SS (specification, Slice boundary) | 81.9 ps worst, at `u_slice0/reg_wdata[15]` | release 1.0, final flow report |
 | Slew and capacitance limits | 320 ps at SS | met at both levels (signoff electrical) | release 1.0 |
-| Clock slew at TT | at most 60 ps | slice 43.6 ps, top 55.0 ps (signoff) | release 1.1 |
+| Clock slew at TT | at most 60 ps | slice 43.6 ps, top 51.0 ps (signoff) | release 1.2 run |
 | Flat timing, func and shift | 0 ps or better across and inside the slices | met at SS and FF in both modes; worst +12.3 ps into slice 3, +10.2 ps inside a slice | release 1.1, `make checks CHECK_STAGE=signoff` |
 | Latency, blocks of up to 16 rules | at most 16 cycles | 16 (idle 10) | bench, all runs (3ccb607) |
 | Latency, 64-rule blocks | at most 19 cycles | 19 (idle 13) | bench, all runs (3ccb607) |
@@ -51,9 +44,9 @@ The picture is drawn from the release 1.1 top's DEF, as from release 1.0's, with
 | Top outline | 2:1 | 507.06 x 253.53 um (128,555 um2) | release 1.0 |
 | Cells (estimate) | slice 23,000, top 15,000 | slice 14,548, top 17,522 logic cells; 75,714 cells over all levels | release 1.0; specification, Planned size |
 | Withdrawn 256x256 macro | none | none in either final netlist | release 1.0 |
-| Static IR drop | slice 1%, top 2% | slice 0.55%, top 1.58% (signoff) | release 1.0 (slice), release 1.1 (top) |
-| Power (estimate, typical macro views) | none set | top 146.3 mW, each slice 30.17 mW of it | release 1.1 |
-| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF PASS (30 passed); top SIGNOFF FAIL (29 passed; slack failed on the scan-link hold) | release 1.1 |
+| Static IR drop | slice 1%, top 2% | slice 0.55%, top 1.58% (signoff) | release 1.0 (slice), release 1.2 run (top) |
+| Power (estimate, typical macro views) | none set | top 146.3 mW, each slice 30.17 mW of it | release 1.2 run |
+| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF PASS (30 passed; `--release` passed too); top SIGNOFF FAIL (29 passed, slack among them; coverage's bench build stopped by signal 9 beside a CI run) | release 1.2 run |
 
 With 5 lanes (set by the nearest-size rule, runs/first_synthesis.rst) each session table sits on two `fakeram_256x128`
 macros. The rebank keeps the session stage at one cycle, and the bench measured the latency bounds above on the rebanked
@@ -71,14 +64,16 @@ at both levels, synthesis, placement, clock trees, routing to 0 violations at bo
 flat timing across and inside the slices, scan shift through every chain of both final netlists, the floorplan
 figures, the SLVT share, and releases 1.0 and 1.1 themselves.
 
-Open, in signoff/pending: the top's hold on 2 scan links (-0.49 ps at FF in release 1.1). The fix (df76daf) passed
-the slack item on a copy of the release top but has not had a `make signoff` run; `signoff run --release` waits for
-both levels to pass. The session macros' address window (28.00 ps against the closure plan's 30 ps) is below.
+Open: the top's sign-off. In the release 1.2 run it failed coverage only, on a bench build stopped by signal 9 beside
+a CI run; its slack passed. signoff/pending is empty, since the miss is the run's and not the design's; the top's
+sign-off run is repeated in the same clone, and `signoff run --release` on the top waits for it. The session macros'
+address window (28.43 ps against the closure plan's 30 ps) is below.
 
 Known weaknesses:
 
-- The session macros' address window has 28.00 ps of setup at SS on the release 1.1 top, 2.0 ps short of the 30 ps
-  that the closure plan asks for, with 5.75 ps of hold at FF on the same pins (runs/release_1.1.rst). Three changes
+- The session macros' address window has 28.43 ps of setup at SS on the release 1.2 top, 1.6 ps short of the 30 ps
+  that the closure plan asks for, with 6.18 ps of hold at FF on the same pins (runs/release_1.2.rst; 28.00 and
+  5.75 ps in release 1.1). Three changes
   went at it (the sparse hash, the held cones, the macros' own clock driver; runs/pewsey_dacl_hash.rst,
   runs/pewsey_dacl_macro_clock.rst); what limits it is the macros' clock, 118.7 ps ahead of the registers' mean
   arrival that the port budget counts from, against three XNOR2 levels of the hash.
@@ -90,8 +85,9 @@ Known weaknesses:
 - The repair rounds time the nets around the cells they try on placement estimates, which replace the extracted
   parasitics there, so each round's own figures can be a few ps off the extracted ones (runs/repair_rounds.rst). The
   release 1.0 top's scan-link misses come from this. In release 1.1 a round's new routes moved links that it had not
-  touched by up to 0.56 ps; the 2 ps margin of df76daf is set from that, and a path without logic between two
-  registers (+0.20 ps after the third round on the copy) has no margin.
+  touched by up to 0.56 ps; the 2 ps margin is set from that, and since 348fb89 it covers register data inputs with
+  40 ps of setup to spare as well as scan links. Paths into macro pins have no such margin: the hold repair and its
+  held cones look after them.
 - `make signoff`'s summary in release 1.0 listed the four flat timing reports as failed although each report passed
   (runs/release_1.0.rst); `summary.py` is fixed after the release.
 - Most of the slice's hold buffers after the tree sit on scan links between registers of different gated trees.
@@ -104,7 +100,7 @@ and the withdrawn-shape check, synthesis of both levels, the slice's stages thro
 floorplan and scan check, and `signoff run --early` on the placed slice and on the top's netlist. The two function runs
 and the flow run go side by side. It ends with a line of passed and failed checks. `.ci/run` on a clean clone with an empty HOME took 546 s on 5bda5b4 with the machine otherwise idle,
 658 s on 2bf328e and 744 s on 00f279d beside the release 1.0 run, 624 s on a8cdf0c beside the release 1.1 run (whose top repair round it pushed out of memory: run CI and `make
-signoff` one at a time on a 47 GB machine), and 542 s on a0e11a7 (10 of 10) with the machine otherwise idle.
+signoff` one at a time on a 47 GB machine), 542 s on a0e11a7 (10 of 10) with the machine otherwise idle, and 820 s on 6b4fd58 (10 of 10) beside the release 1.2 run, whose top sign-off run lost its coverage bench build to it (signal 9).
 
 Other targets: `make bench` (all bench runs in Verilator), `make synth-slice synth-top`, `make phys-slice phys-slice-
 views phys-top` (floorplan to detailed placement), `make route-slice route-top` (clock tree to GDS), `make checks` (SLVT
