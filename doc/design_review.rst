@@ -220,7 +220,8 @@ weaknesses were found while the interface document's table of requests that meet
        release 1.1 (runs/release_1.1.rst), and the slack item passes on a copy of the release 1.1 top after a third
        round with a 2 ps scan-link margin (runs/repair_rounds.rst, not a full sign-off run). In the release 1.2 run of
        348fb89, with the 2 ps margin on register data inputs and scan links in every round, the top's slack item
-       passes (hold +2.08 ps, setup +18.46 ps; runs/release_1.2.rst).
+       passes (hold +2.08 ps, setup +18.46 ps), and the top gives SIGNOFF PASS under ``--release``
+       (runs/release_1.2.rst). Closed.
    * - 26
      - A ``clk_core`` reset alone while ``cfg_ack`` is high: ``cfg_ack`` falls while ``cfg_req`` is still high,
        and an access still requested after the clear sweep is carried out and acknowledged a second time.

@@ -364,7 +364,7 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (router)
      - -
      - repair_rounds.rst
-   * - Release 1.2 run: ``make signoff`` from a clean checkout of 348fb89
+   * - Release 1.2: ``make signoff`` from a clean checkout of 348fb89
      - slice
      - sign-off, SIGNOFF PASS; ``--release`` PASS
      - +10.18
@@ -374,9 +374,19 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (router, both routes)
      - 3,075.9
      - release_1.2.rst
-   * - Release 1.2 run, the top over that slice
+   * - Release 1.2, the top over that slice (first pass)
      - top
      - sign-off, SIGNOFF FAIL (coverage: bench build stopped by signal 9 beside a CI run; slack passed)
+     - +18.46
+     - 0
+     - +2.08
+     - 0
+     - 0 (router, all routes)
+     - 3,254.3
+     - release_1.2.rst
+   * - Release 1.2: the top's sign-off run repeated in the same clone, ``--release``, nothing beside it
+     - top
+     - sign-off, SIGNOFF PASS (``--release``); summary "signed off"
      - +18.46
      - 0
      - +2.08

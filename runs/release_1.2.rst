@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is made from commit 348fb89, whose changes after release 1.1 are the repair rounds' hold margin for
+Release 1.2 (tag ``v1.2``) was made from commit 348fb89, whose changes after release 1.1 are the repair rounds' hold margin for
 register data inputs as well as scan links (``PHYS_ECO_LINK_HOLD_MARGIN``, 2 ps at the top) and an empty
 signoff/pending: a clean clone beside the lock folder, with ``build`` a link to an empty folder, and ``make signoff``
 with an empty HOME. Detailed routing and the repair rounds ran on 12 threads, every other stage on 4.
@@ -52,5 +52,38 @@ delay within the limits (clocks item), IR drop within 2% (ir item), 19,003 synth
 ``signoff run signoff/dacl_slice.toml --release`` on the slice, in the release clone with its own ``--out`` while the
 top's layout ran: SIGNOFF PASS, 30 items passed, the same figures.
 
-The top's sign-off run is repeated in the same clone, on the same databases, with nothing beside it; this record
-gets its verdict, the own checks' results and the summary when it ends.
+The first pass of ``make signoff`` ended after 20,543.81 s with exit status 2 and "sign-off summary: failed", on
+the top's coverage alone; every own check passed. The top's sign-off run was then repeated in the same clone, on
+the same databases, with nothing beside it, as ``signoff run signoff/pewsey_dacl.toml --release --out
+build/signoff/pewsey_dacl`` (the release bars as well as the recipe's checks), followed by the recipe's own summary
+command over the first pass's own-check reports. That took 3,176.11 s; its peak memory use on the machine was
+28.4 GB, against 47 GB. The top gave SIGNOFF PASS with 30 items passed (coverage 3 of 3, slack 42 of 42, lock,
+levels and record among them), and the summary (``build/signoff/summary.txt``), as written:
+
+::
+
+    Sign-off summary
+
+    Levels
+    dacl_slice: SIGNOFF PASS
+      setup_slack_ns 0.01018, hold_slack_ns 0.005477, clock_latency_ns 0.2898, clock_skew_ns 0.05703, clock_slew_ps 43.56, power_mw 30.17, die_area_um2 1.402e+04, logic_cells 1.455e+04
+    pewsey_dacl: SIGNOFF PASS
+      setup_slack_ns 0.01846, hold_slack_ns 0.002079, clock_latency_ns 0.5835, clock_skew_ns 0.1188, clock_slew_ps 50.96, power_mw 146.3, die_area_um2 1.286e+05, logic_cells 1.752e+04
+
+    Own checks
+    PASS withdrawn.rpt: withdrawn-shape check passed
+    PASS slvt_share.rpt: SLVT share check passed
+    PASS floorplan_figures.rpt: floorplan figures passed
+    PASS scan_shift_dacl_slice.rpt: scan shift of dacl_slice passed
+    PASS scan_shift_pewsey_dacl.rpt: scan shift of pewsey_dacl passed
+    PASS flat_timing_func-SS.rpt: flat timing at SS passed
+    PASS flat_timing_func-FF.rpt: flat timing at FF passed
+    PASS flat_timing_shift-SS.rpt: flat timing at SS passed
+    PASS flat_timing_shift-FF.rpt: flat timing at FF passed
+
+    sign-off summary: signed off
+
+Flat timing on the release's sign-off netlists and SPEF passed at SS and FF in both modes: at SS in func the worst
+figures are +13.5 ps of setup into slice 3 and +10.2 ps of setup and +17.3 ps of hold inside each slice copy; the
+whole design, not judged, has +2.1 ps of hold at SS. The SLVT share is 1.57% in the slice, 1.24% in the top and
+1.49% over all levels.

@@ -9,13 +9,15 @@ SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own Ope
 
 ![Routed top of release 1.1 (drawn the same, byte for byte, from release 1.0): the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out](runs/pewsey_dacl_routed.png)
 
-**Status: release 1.2 is being made; the slice is signed off and the top has passed every item but one.** Release 1.2
-runs from commit 348fb89 by one `make signoff` from a clean checkout with an empty build folder (runs/release_1.2.rst).
-The slice gives **SIGNOFF PASS** (30 items passed, the lock among them; setup +10.18 ps, hold +5.48 ps, as in
-releases 1.0 and 1.1), and `signoff run --release` on it passed too. The top passed 29 items, slack among them
-(setup +18.46 ps at SS, hold +2.08 ps), and gave **SIGNOFF FAIL** on coverage alone: the coverage bench's Verilator
-build was stopped by signal 9 while a CI run, started by hand beside the release run, took the machine's memory.
-The top's sign-off run is being repeated in the same clone; until it passes, the top is not signed off.
+**Status: release 1.2 is signed off at both levels.** Release 1.2 (tag `v1.2`) was made from commit 348fb89 by one
+`make signoff` from a clean checkout with an empty build folder, and the top's sign-off run was repeated once in the
+same clone (runs/release_1.2.rst). The slice gives **SIGNOFF PASS** (30 items passed, the lock among them; setup
++10.18 ps, hold +5.48 ps, as in releases 1.0 and 1.1), and `signoff run --release` on it passed too. The top gives
+**SIGNOFF PASS** under `signoff run --release` (setup +18.46 ps at SS, hold +2.08 ps), and every own check passes:
+flat timing at SS and FF in both modes, scan shift through every chain of both levels, the SLVT share, the
+floorplan figures and the withdrawn-shape check; the summary ends "sign-off summary: signed off". In the run's first
+pass the top's coverage bench build was stopped by signal 9 while a CI run, started by hand beside it, took the
+machine's memory; the repeat, on the same databases with nothing beside it, passed every item.
 
 The hold margin of 348fb89 for register data inputs and scan links took the top's hold from -0.49 ps in release 1.1
 to +2.08 ps: its three repair rounds padded 77 and then 21 register inputs, and the third found nothing under 2 ps
@@ -24,29 +26,29 @@ release 1.0 (tag `v1.0`, commit 2bf328e, runs/release_1.0.rst) failed the top's 
 
 ## Targets and results
 
-The picture is drawn from the release 1.1 top's DEF, as from release 1.0's, with the supply straps left out (`make build/phys/pewsey_dacl/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from the release 1.2 run of commit 348fb89 (runs/release_1.2.rst) where the row names it, from release 1.1 (commit 897043e, runs/release_1.1.rst) or release 1.0 (commit 2bf328e, runs/release_1.0.rst), or the run named otherwise.
+The picture is drawn from the release 1.1 top's DEF, as from release 1.0's, with the supply straps left out (`make build/phys/pewsey_dacl/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from release 1.2 (commit 348fb89, runs/release_1.2.rst) where the row names it, from release 1.1 (commit 897043e, runs/release_1.1.rst) or release 1.0 (commit 2bf328e, runs/release_1.0.rst), or the run named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice +10.18 ps; top +18.46 ps (signoff) | release 1.2 run |
-| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better at every corner | slice +5.48 ps; top +2.08 ps at SS, +2.09 ps at FF (signoff) | release 1.2 run |
-| Session macros' address window | 30 ps of setup at SS after hold repair | +28.43 ps of setup at SS, +6.18 ps of hold at FF (final report on the routed top, typical macro view) | release 1.2 run, final flow report |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 0 ps or better | slice +10.18 ps; top +18.46 ps (signoff) | release 1.2 |
+| Hold, FF, 8 ps (slice 6 ps more) | 0 ps or better at every corner | slice +5.48 ps; top +2.08 ps at SS, +2.09 ps at FF (signoff) | release 1.2 |
+| Session macros' address window | 30 ps of setup at SS after hold repair | +28.43 ps of setup at SS, +6.18 ps of hold at FF (final report on the routed top, typical macro view) | release 1.2, final flow report |
 | Slew at slice data pins | at most 100 ps at SS (specification, Slice boundary) | 81.9 ps worst, at `u_slice0/reg_wdata[15]` | release 1.0, final flow report |
 | Slew and capacitance limits | 320 ps at SS | met at both levels (signoff electrical) | release 1.0 |
-| Clock slew at TT | at most 60 ps | slice 43.6 ps, top 51.0 ps (signoff) | release 1.2 run |
-| Flat timing, func and shift | 0 ps or better across and inside the slices | met at SS and FF in both modes; worst +12.3 ps into slice 3, +10.2 ps inside a slice | release 1.1, `make checks CHECK_STAGE=signoff` |
+| Clock slew at TT | at most 60 ps | slice 43.6 ps, top 51.0 ps (signoff) | release 1.2 |
+| Flat timing, func and shift | 0 ps or better across and inside the slices | met at SS and FF in both modes; worst +13.5 ps into slice 3, +10.2 ps inside a slice | release 1.2, `make checks CHECK_STAGE=signoff` |
 | Latency, blocks of up to 16 rules | at most 16 cycles | 16 (idle 10) | bench, all runs (3ccb607) |
 | Latency, 64-rule blocks | at most 19 cycles | 19 (idle 13) | bench, all runs (3ccb607) |
 | Rate, 16-rule blocks | 1000 per 1000 cycles | 1000 | bench `+test=workload`, release 1.0 |
 | Rate, 64-rule blocks | 250 per 1000 cycles | 250 | bench `+test=sustain64`, release 1.0 |
-| SLVT share | at most 25% at each level | all levels 1.50% | release 1.0 |
+| SLVT share | at most 25% at each level | slice 1.57%, top 1.24%, all levels 1.49% | release 1.2 |
 | Channels between slices | at most 12 um | 8.370 um | top floorplan, unchanged since 310fe2b |
 | Top outline | 2:1 | 507.06 x 253.53 um (128,555 um2) | release 1.0 |
 | Cells (estimate) | slice 23,000, top 15,000 | slice 14,548, top 17,522 logic cells; 75,714 cells over all levels | release 1.0; specification, Planned size |
 | Withdrawn 256x256 macro | none | none in either final netlist | release 1.0 |
-| Static IR drop | slice 1%, top 2% | slice 0.55%, top 1.58% (signoff) | release 1.0 (slice), release 1.2 run (top) |
-| Power (estimate, typical macro views) | none set | top 146.3 mW, each slice 30.17 mW of it | release 1.2 run |
-| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF PASS (30 passed; `--release` passed too); top SIGNOFF FAIL (29 passed, slack among them; coverage's bench build stopped by signal 9 beside a CI run) | release 1.2 run |
+| Static IR drop | slice 1%, top 2% | slice 0.55%, top 1.58% (signoff) | release 1.0 (slice), release 1.2 (top) |
+| Power (estimate, typical macro views) | none set | top 146.3 mW, each slice 30.17 mW of it | release 1.2 |
+| `signoff` at both levels | SIGNOFF PASS | slice SIGNOFF PASS (30 passed; `--release` passed too); top SIGNOFF PASS under `--release` (repeat of the top's run; the first lost its coverage bench build to a CI run beside it) | release 1.2 |
 
 With 5 lanes (set by the nearest-size rule, runs/first_synthesis.rst) each session table sits on two `fakeram_256x128`
 macros. The rebank keeps the session stage at one cycle, and the bench measured the latency bounds above on the rebanked
@@ -60,14 +62,12 @@ both levels (frozen at ffbfe79, with one change after it, the top's session hash
 twelve runs, mutants and coverage in the function checks of `make ci`, the unit testbenches of the slice and the top
 (`tb/unit/run_unit.sh`, in `make ci`), the release set-up and the withdrawn-shape check, constraints for both modes
 at both levels, synthesis, placement, clock trees, routing to 0 violations at both levels, GDS and hand-off views
-(`make handoff`), the slice's sign-off (SIGNOFF PASS in releases 1.0 and 1.1), every item of the top's sign-off but slack,
+(`make handoff`), the slice's sign-off (SIGNOFF PASS in releases 1.0, 1.1 and 1.2), the top's sign-off (SIGNOFF PASS in release 1.2, under `--release`),
 flat timing across and inside the slices, scan shift through every chain of both final netlists, the floorplan
-figures, the SLVT share, and releases 1.0 and 1.1 themselves.
+figures, the SLVT share, and releases 1.0, 1.1 and 1.2 themselves.
 
-Open: the top's sign-off. In the release 1.2 run it failed coverage only, on a bench build stopped by signal 9 beside
-a CI run; its slack passed. signoff/pending is empty, since the miss is the run's and not the design's; the top's
-sign-off run is repeated in the same clone, and `signoff run --release` on the top waits for it. The session macros'
-address window (28.43 ps against the closure plan's 30 ps) is below.
+Open: nothing in signoff/pending. The session macros' address window (28.43 ps against the closure plan's 30 ps) is
+below, with what limits it.
 
 Known weaknesses:
 
