@@ -56,8 +56,8 @@ The first pass of ``make signoff`` ended after 20,543.81 s with exit status 2 an
 the top's coverage alone; every own check passed. The top's sign-off run was then repeated in the same clone, on
 the same databases, with nothing beside it, as ``signoff run signoff/pewsey_dacl.toml --release --out
 build/signoff/pewsey_dacl`` (the release bars as well as the recipe's checks), followed by the recipe's own summary
-command over the first pass's own-check reports. That took 3,176.11 s; its peak memory use on the machine was
-28.4 GB, against 47 GB. The top gave SIGNOFF PASS with 30 items passed (coverage 3 of 3, slack 42 of 42, lock,
+command over the first pass's own-check reports. That took 3,176.11 s; the machine's memory in use, sampled every 15 s over
+the run's first 25 minutes, peaked at 28.4 GB of 47 GB. The top gave SIGNOFF PASS with 30 items passed (coverage 3 of 3, slack 42 of 42, lock,
 levels and record among them), and the summary (``build/signoff/summary.txt``), as written:
 
 ::
