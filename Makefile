@@ -151,9 +151,10 @@ $(SLICE_PHYS)/%: export PHYS_VIEW_SDC = constraints/dacl_slice.views.sdc
 # The top's layout reads the routed slice's abstract and views from its floorplan on. The routed abstract blocks
 # more of the slice's margin than the placed one (to 0.235 um from its east edge against 2.16 um), so a top placed
 # around the placed abstract would have cells under the slice's wires. SLICE_ROUTED names the folder of the
-# routed slice (6_final.lef, 6_final_slow.lib, 6_final_fast.lib and the clock report), by default the slice's own.
+# routed slice (6_final.lef, its three timing views and the clock report), by default the slice's own.
 SLICE_ROUTED ?= $(SLICE_PHYS)
-SLICE_ROUTED_VIEWS = $(SLICE_ROUTED)/6_final.lef $(SLICE_ROUTED)/6_final_slow.lib $(SLICE_ROUTED)/6_final_fast.lib
+SLICE_ROUTED_VIEWS = $(SLICE_ROUTED)/6_final.lef $(SLICE_ROUTED)/6_final_slow.lib $(SLICE_ROUTED)/6_final_typ.lib \
+	$(SLICE_ROUTED)/6_final_fast.lib
 $(TOP_FILES): export PHYS_DESIGN = pewsey_dacl
 $(TOP_FILES): export PHYS_NETLIST = $(TOP_PHYS_NETLIST)
 $(TOP_FILES): export PHYS_SDC = constraints/pewsey_dacl.func.sdc
@@ -161,7 +162,7 @@ $(TOP_FILES): export PHYS_MACRO_LEFS = $(PHYS_PLATFORM)/lef/fakeram_256x128.lef 
 	$(PHYS_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_ROUTED)/6_final.lef
 $(TOP_FILES): export PHYS_MACRO_LIBS = $(PHYS_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
 	$(PHYS_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
-	ss=$(SLICE_ROUTED)/6_final_slow.lib ff=$(SLICE_ROUTED)/6_final_fast.lib
+	ss=$(SLICE_ROUTED)/6_final_slow.lib tt=$(SLICE_ROUTED)/6_final_typ.lib ff=$(SLICE_ROUTED)/6_final_fast.lib
 $(TOP_FILES): export PHYS_NORTH_PINS = flow/pins/north.txt
 $(TOP_FILES): export PHYS_SCAN_CHAINS = clk_core clk_core clk_core clk_core clk_cfg
 $(TOP_FILES): export PHYS_SCAN_EXCLUDE = *u_core_reset.* *u_cfg_reset.* *u_request_sync.* *u_acknowledge_sync.* \

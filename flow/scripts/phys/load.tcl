@@ -26,7 +26,7 @@ proc read_libraries {{corners {ss ff}}} {
   # further reading of a typical view, which is expected here.
   suppress_message STA 1140
   foreach view $::env(PHYS_MACRO_LIBS) {
-    if {[regexp {^(ss|ff)=(.*)$} $view -> corner file]} {
+    if {[regexp {^(ss|tt|ff)=(.*)$} $view -> corner file]} {
       if {$corner in $corners} {
         read_liberty -corner $corner $file
       }
@@ -35,6 +35,21 @@ proc read_libraries {{corners {ss ff}}} {
         read_liberty -corner $corner $view
       }
     }
+  }
+}
+
+# Every block instance must have a Liberty cell at the corners loaded. OpenROAD links a block without one with a
+# warning (ORD-2011), and timing through it, or a timing model written over it, then leaves out its arcs.
+proc check_block_libraries {} {
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+      lappend missing "[$inst getName] ([$master getName])"
+    }
+  }
+  if {$missing ne ""} {
+    utl::error FLW 100 "[llength $missing] block instances have no Liberty cell: [join $missing {, }]"
   }
 }
 

@@ -8,6 +8,7 @@ set name [dict get {ss slow tt typ ff fast} $corner]
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $results/6_final.odb
+check_block_libraries
 read_spef $results/6_final_$corner.spef
 read_sdc $::env(PHYS_VIEW_SDC)
 
