@@ -140,7 +140,7 @@ Supplies and IR drop
 --------------------
 
 The supplies come in through bump pads on M9, 16 um pads at a 50 um pitch for each rail. VDD pads sit over every
-other VDD strap, from x = 10.36 um, and VSS pads 21.8 um east of them, in five rows from y = 25 um, which gives 50
+fourth VDD strap, from x = 10.36 um, and VSS pads 21.8 um east of them, in five rows from y = 25 um, which gives 50
 pads a rail. The IR analysis feeds each pad at three points on its strap (``signoff/pewsey_dacl.toml``). Below the
 pads, the top has an M8 and M9 mesh at a 12.5 um pitch and M7 straps at 5.4 um, which also cross the slices, and each
 slice takes its supply from those straps onto its own M6 pins.

@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      - ``clk_core``
-     - Request valid
+     - Request valid, which may fall without a transfer
    * - ``req_data``
      - in
      - 184
@@ -170,7 +170,8 @@ Result
    * - 29
      - Rule hit
    * - 30
-     - Corrected error: a single-bit error was corrected in a rule read for this lookup
+     - Corrected error: a single-bit error was corrected in a rule of the block (any row, before or after the first
+       match). Lanes outside the block never set it.
    * - 31
      - Uncorrectable error: the first rule in order that matched or failed was uncorrectable
 
@@ -330,11 +331,12 @@ before (their blocks are not known yet) and one row for a rule access that has a
 row per lookup, ``req_ready`` stays high, so 1,000 lookups are taken in 1,000 cycles. With four rows per lookup, one is
 taken every four cycles and the slices are never idle, which gives 250 lookups in 1,000 cycles.
 
-Register accesses to sessions and rules use the session tables or the slices in slots of their own, and
-``req_ready`` is low for exactly one edge for each slot. A session read, a rule read and a rule write of word 7 take
-one slot each. Writes of session half 0 and of rule words 0 to 6 only load staging registers and take none. With 5 lanes
-two ways share a macro, so a session write takes two slots, one to read the pair of ways and one to write it back
-with the new way. The rate of lookups drops by exactly the slots taken.
+Register accesses to sessions and rules use the session tables or the slices in slots of their own, and ``req_ready``
+is low for exactly one edge for each slot. A session read, a rule read and a rule write of word 7 take one slot each.
+Writes of session half 0 and of rule words 0 to 6 only load staging registers and take none, and accesses to rule
+words 8 to 15 or to lanes from ``LANES`` up take no slot either. With 5 lanes two ways share a macro, so a session
+write takes two slots, one to read the pair of ways and one to write it back with the new way. The rate of lookups
+drops by exactly the slots taken.
 
 Register port
 -------------
@@ -355,8 +357,7 @@ Resets and the handshake
 
 A reset of ``rst_core_n`` alone keeps the handshake. For each rising edge of ``cfg_req``, ``cfg_ack`` rises exactly
 once and falls only after ``cfg_req`` has fallen, and no access is carried out twice. Whether an access takes effect
-follows from when its ``cfg_ack`` rises, measured against the end of the clear sweep (``req_ready`` rising, or
-``STATUS`` bit 0).
+follows from when its ``cfg_ack`` rises, measured against the end of the clear sweep (``req_ready`` rising).
 
 .. list-table::
    :header-rows: 1
@@ -385,10 +386,12 @@ sweep has ended, while the same write acknowledged after the sweep reads back as
 staged before the reset.
 
 A reset of ``rst_cfg_n`` forgets the handshake. ``cfg_ack`` is low from the first ``clk_cfg`` edge after the pin
-falls, and a request still held high when the reset ends is taken as a new one. The core finishes whatever access it
-had started, with its effect, and then carries out the held request again and acknowledges it once. A descriptor
-write held high across such a reset therefore advances the generation twice, while one whose ``cfg_req`` falls
-during the reset is not repeated.
+falls. The ``clk_cfg`` side first registers ``cfg_req`` at the third ``clk_cfg`` edge after the pin rises, and a
+request still high at that edge is taken as a new one, while one lowered before it is never taken or acknowledged.
+Software must therefore lower ``cfg_req`` before ``rst_cfg_n`` rises, or hold it until ``cfg_ack`` rises. The core
+finishes whatever access it had started, with its effect, and then carries out the held request again and acknowledges
+it once. A descriptor write held high across such a reset therefore advances the generation twice, while one whose
+``cfg_req`` falls during the reset is not repeated.
 
 When both resets fall together, the ``clk_core`` side is reset as by ``rst_core_n`` alone and the handshake is
 forgotten as by ``rst_cfg_n`` alone. An access under way or already acknowledged leaves nothing behind but what it
@@ -414,7 +417,8 @@ Addresses are of 32-bit words. Bits not listed read as 0 and are ignored on writ
    * - 0x0001
      - ``STATUS``
      - R
-     - [0] ready (the clear sweep has finished), [1] refused (the last descriptor write was refused)
+     - [0] ready (the clear sweep has finished), [1] refused (the last descriptor write was refused). Bit 0 reads 1
+       on every read, because accesses wait for the sweep.
    * - 0x0002
      - ``PARITY_ERRORS``
      - R, write clears
@@ -450,8 +454,10 @@ Addresses are of 32-bit words. Bits not listed read as 0 and are ignored on writ
 
 ``ECC_INJECT`` is a test aid. Every rule written while a flip is enabled is stored with that bit of the 256-bit bank
 word inverted. Bit positions 64k to 64k + 63 are codeword k. Setting one flip gives a corrected error, and two in one
-codeword an uncorrectable one. Reset clears both enables. The action 0x00 is the policer's deny, and it is the reset
-value of every default action, so no lookup is ever answered with an action that software has not written.
+codeword an uncorrectable one. Two flips of the same bit cancel. Reset clears both enables (bits 8 and 24) but not the
+bit positions, which are undefined after power-up until software writes them. The action 0x00 is the policer's deny,
+and it is the reset value of every default action, so no lookup is ever answered with an action that software has not
+written.
 
 Session access
 ~~~~~~~~~~~~~~
@@ -464,12 +470,13 @@ parity can be installed for test.
 Rule access
 ~~~~~~~~~~~
 
-The address is ``0x8000 + slice x 0x2000 + lane x 0x400 + row x 0x10 + word``, with word 0 to 7. Words 0 to 6 are
-rule bits 32w + 31 to 32w, and word 7 bits [3:0] are rule bits 227:224. Each slice has one staging register. Writes
-of words 0 to 6 load it, whatever the lane and row, and a write of word 7 loads the last bits and writes the whole rule
+The address is ``0x8000 + slice x 0x2000 + lane x 0x400 + row x 0x10 + word``, with word 0 to 7. Words 0 to 6 are rule
+bits 32w + 31 to 32w, and word 7 bits [3:0] are rule bits 227:224. Each slice has one staging register. Writes of
+words 0 to 6 load it, whatever the lane and row, and a write of word 7 loads the last bits and writes the whole rule
 into that lane and row. Software therefore writes the eight words of a rule in order, word 7 last. A read of any word
 reads the rule from the bank, corrects it, and returns that word. A read of word 7 also returns [30] corrected and
-[31] uncorrectable for that read. Words 8 to 15, and lanes from ``LANES`` up, read 0 and ignore writes.
+[31] uncorrectable for that read. The data of an uncorrectable codeword is returned as stored. Words 8 to 15, and
+lanes from ``LANES`` up, read 0 and ignore writes.
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~
@@ -505,9 +512,9 @@ power-up both resets must be asserted.
    * - Reset
      - State afterwards
    * - ``rst_core_n``
-     - Descriptors empty (base 0, length 0, generation 0), default actions 0x00, counters 0 and ``ECC_INJECT`` flips
-       disabled. Once the clear sweep has run, every session way is zero (invalid, good parity). Rules and staging
-       registers keep their contents.
+     - Descriptors empty (base 0, length 0, generation 0), default actions 0x00, counters 0, ``STATUS`` bit 1 clear
+       and ``ECC_INJECT`` flips disabled (bits 8 and 24 clear, bit positions kept). Once the clear sweep has run,
+       every session way is zero (invalid, good parity). Rules and staging registers keep their contents.
    * - ``rst_cfg_n``
      - ``cfg_ack`` low and no request forwarded, and the handshake forgotten (Resets and the handshake). Nothing in
        the ``clk_core`` domain changes.
@@ -670,7 +677,8 @@ case, ending with the reset sweep, which the release 1.2 bench cannot read.
        ``clk_cfg`` edge comes up to 5 ns before the core takes the write. Each is done whole or not at all, and the
        default action that the pins point at from the reset on is never written.
    * - ``rst_cfg_n`` alone and ``cfg_req`` held high across it
-     - The reset forgets the handshake, so the held request is a new one. ``cfg_ack`` is low from the first
+     - The reset forgets the handshake, so the held request is a new one if ``cfg_req`` is still high at the third
+       ``clk_cfg`` edge after the pin rises (Resets and the handshake). ``cfg_ack`` is low from the first
        ``clk_cfg`` edge after the pin falls. Once the core has finished the access it had, the access is carried out
        again and ``cfg_ack`` rises once for it. A descriptor write held this way advances the generation twice, and
        a write whose ``cfg_req`` falls during the reset is not repeated.

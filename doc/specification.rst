@@ -40,7 +40,11 @@ The slice has the parameter ``LANES``. A lane is one rule bank and one comparato
 a slice holds ``64 x LANES`` rules. The RTL works for 3, 4 and 5 lanes. The value is set from the first synthesis,
 as the one whose slice cell count comes nearest the estimate of 23,000 cells. The slice came to 9,439, 12,100 and
 13,751 cells at 3, 4 and 5 lanes, so this build has 5 lanes (runs/, first synthesis). A row is then 20 rules, a
-block of up to 20 rules takes one row and a block of 64 rules four.
+block of up to 20 rules takes one row and a block of 64 rules four. Admission counts each lookup whose block is not
+yet known at ``ceil(64 / (4 x LANES))`` rows. That is four rows at 4 and 5 lanes, where the rates and latency bounds
+that the interface document gives for one-row and 64-rule lookups hold. At 3 lanes it is six, so one-row lookups are
+taken two cycles in three (667 in 1,000 cycles), 64-rule lookups 167 in 1,000 cycles, and a 64-rule lookup is
+answered within 21 cycles.
 
 Planned size
 ------------

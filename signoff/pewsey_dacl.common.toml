@@ -30,8 +30,8 @@ gds = "$slice/6_final.gds"
 lib = { slow = "${slice_views}_slow.lib", typical = "${slice_views}_typ.lib", fast = "${slice_views}_fast.lib" }
 
 # The rule banks are inside the hardened slices, whose power is their own sign-off run's. The supplies come in
-# through the plan's bumps, 16 um pads at a 50 um pitch for each rail on M9: VDD pads centred on every other VDD
-# strap (x = 10.36 um and every 50 um on), VSS pads on every other VSS strap 21.8 um east of them, in five rows
+# through the plan's bumps, 16 um pads at a 50 um pitch for each rail on M9: VDD pads centred on every fourth VDD
+# strap (x = 10.36 um and every 50 um on), VSS pads on every fourth VSS strap 21.8 um east of them, in five rows
 # from y = 25 um, each fed at three points on its strap under the pad.
 [power]
 macro_mw.fakeram_256x128 = 2.2
