@@ -349,7 +349,7 @@ signoff:
 signoff-slice-run:
 	-signoff run signoff/dacl_slice.toml --release --out build/signoff/dacl_slice
 
-# Once the top is routed, its stream and reports and the ECO's stages go side by side
+# Once the top is routed, its stream, reports and hand-off and the ECO's stages go side by side
 signoff-top-layout:
 	$(MAKE) $(TOP_PHYS)/6_final.odb
-	$(MAKE) -j3 route-top route-eco handoff-eco
+	$(MAKE) -j3 route-top handoff-top route-eco handoff-eco

@@ -183,6 +183,29 @@ build/phys/%/6_final_typ.lib: $(PHYS_SCRIPTS)/views.tcl build/phys/%/6_final_tt.
 build/phys/%/6_final_fast.lib: $(PHYS_SCRIPTS)/views.tcl build/phys/%/6_final_ff.spef
 	PHYS_VIEW_CORNER=ff $(PHYS_OPENROAD) $< 2>&1 | tee build/phys/$*/logs/6_views_ff.log; exit $${PIPESTATUS[0]}
 
+# The three timing views must have the same pins and arc types
+build/phys/%/reports/6_final_views.rpt: $(PHYS_SCRIPTS)/view_arcs.py build/phys/%/6_final_slow.lib \
+		build/phys/%/6_final_typ.lib build/phys/%/6_final_fast.lib
+	@mkdir -p $(@D)
+	$(PHYS_PYTHON) $^ --report $@
+
+# and the comparison must fail on a typical view that lacks an input's setup and hold arcs
+.PHONY: check-view-arcs-bad
+check-view-arcs-bad:
+	mkdir -p build/phys/bad_views
+	! $(PHYS_PYTHON) $(PHYS_SCRIPTS)/view_arcs.py tests/cases/view_arcs_slow.lib tests/cases/view_arcs_typ.lib \
+		tests/cases/view_arcs_fast.lib --report build/phys/bad_views/view_arcs.rpt
+	grep -q "^FAIL pin scan_in: setup_rising arc from clk in the slow view only" build/phys/bad_views/view_arcs.rpt
+
+# The views' block check must fail on a session macro linked without its Liberty
+.PHONY: check-views-bad
+check-views-bad: platform
+	mkdir -p build/phys/bad_views
+	! PHYS_PLATFORM=$(PHYS_PLATFORM) PHYS_RESULTS=build/phys/bad_views PHYS_VT=RVT PHYS_MACRO_LIBS= \
+		$(PHYS_OPENROAD) tests/cases/block_without_lib.tcl > build/phys/bad_views/check.log 2>&1
+	tail -1 build/phys/bad_views/check.log
+	grep -q "FLW-0100" build/phys/bad_views/check.log
+
 # Hand-off: GDS, abstract, timing views, netlist, parasitics and constraints of each level under its own name
 HANDOFF_VIEWS = .gds .lef _slow.lib _typ.lib _fast.lib .v _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc
 
@@ -200,7 +223,7 @@ $(eval $(call handoff_level,dacl_slice,dacl_slice))
 $(eval $(call handoff_level,pewsey_dacl,pewsey_dacl))
 $(eval $(call handoff_level,pewsey_dacl,pewsey_dacl_eco))
 
-handoff-slice: $(addprefix $(HANDOFF)/dacl_slice/dacl_slice,$(HANDOFF_VIEWS))
+handoff-slice: $(addprefix $(HANDOFF)/dacl_slice/dacl_slice,$(HANDOFF_VIEWS)) $(SLICE_PHYS)/reports/6_final_views.rpt
 
 # The north edge's pin order, west to east, for the parser and the policer
 $(HANDOFF)/pewsey_dacl/pewsey_dacl_north_pins.txt: $(PHYS_NORTH_PINS_FILE)
@@ -208,7 +231,7 @@ $(HANDOFF)/pewsey_dacl/pewsey_dacl_north_pins.txt: $(PHYS_NORTH_PINS_FILE)
 	cp $< $@
 
 handoff-top: $(addprefix $(HANDOFF)/pewsey_dacl/pewsey_dacl,$(HANDOFF_VIEWS)) \
-	$(HANDOFF)/pewsey_dacl/pewsey_dacl_north_pins.txt
+	$(HANDOFF)/pewsey_dacl/pewsey_dacl_north_pins.txt $(TOP_PHYS)/reports/6_final_views.rpt
 
 handoff: handoff-slice handoff-top
 
@@ -255,7 +278,7 @@ route-eco: $(ECO_PHYS)/6_final.gds $(ECO_PHYS)/reports/6_final_ss.rpt $(ECO_PHYS
 	$(ECO_PHYS)/reports/6_final_crossing_ss.rpt $(TOP_PHYS)/reports/6_final_crossing_ss.rpt
 
 handoff-eco: $(addprefix $(HANDOFF)/pewsey_dacl_eco/pewsey_dacl,$(HANDOFF_VIEWS)) \
-	$(HANDOFF)/pewsey_dacl_eco/pewsey_dacl_north_pins.txt
+	$(HANDOFF)/pewsey_dacl_eco/pewsey_dacl_north_pins.txt $(ECO_PHYS)/reports/6_final_views.rpt
 
 $(HANDOFF)/pewsey_dacl_eco/pewsey_dacl_north_pins.txt: $(PHYS_NORTH_PINS_FILE)
 	@mkdir -p $(@D)

@@ -78,6 +78,8 @@ run xcheck build/eco/tb/xcheck.sh
 run slice_unit env UNIT_BUILD="$out/slice_unit" tb/unit/run_unit.sh slice
 run top_unit env UNIT_BUILD="$PWD/$out/top_unit" build/eco/tb/unit/run_unit.sh top
 run withdrawn_bad must_fail flow/scripts/check_withdrawn.py tests/cases/withdrawn_netlist.v
+run views_bad make check-views-bad
+run view_arcs_bad make check-view-arcs-bad
 
 wait
 finish top_function
