@@ -59,6 +59,7 @@
       "+test=replace",
       "+test=core_reset_sweep",
       "+test=cfg_reset",
+      "+test=cfg_reset_answer",
       "+test=regmap",
       "+test=ecc",
       "+test=sessions",

@@ -53,26 +53,28 @@ the stage's recipe in ``flow/route.mk`` makes it.
 
 Release 1.3 changes the register port by an ECO on the routed top, in a level folder of its own
 (``build/phys/pewsey_dacl_eco/``). ``make handoff-eco`` builds the same files under the same names into
-``build/handoff/pewsey_dacl_eco/``. Only two gates of the port and their nets differ from the release 1.2 top, and
+``build/handoff/pewsey_dacl_eco/``. Only three gates of the port and their nets differ from the release 1.2 top, and
 ``make route-eco`` also writes the layer-by-layer difference of the two streams
 (``reports/6_final_xor.rpt``).
 
-For software, the pins and the register map do not change; only the handshake across a ``rst_core_n`` reset does.
+For software, the pins and the register map do not change. The handshake across a ``rst_core_n`` reset does, and
+``cfg_rdata`` no longer loads at an edge where a ``rst_cfg_n`` reset holds ``cfg_ack`` low.
 ``cfg_ack`` rises once for each rising ``cfg_req`` and falls only after ``cfg_req`` has fallen, also when
 ``rst_core_n`` falls during the access, and no access is carried out twice. Whether an access made around such a
 reset took effect follows from when its ``cfg_ack`` rose, before or after the clear sweep ended (interface
 document, Resets and the handshake). A ``rst_cfg_n`` reset forgets the
 handshake, and a request still held when it ends is taken as a new one.
 
-In the layout, the ECO replaces the two next-state gates of ``u_cfg_port.request_level`` and ``u_cfg_port.cfg_ack``
-at the west edge, about 193 um up, on the sites of four fillers, and routes their 10 nets again. No other cell is
-moved or resized, no other wire changes, and the pins, the outline, the clock tree and the scan chains stay as they
-are; on commit 6b05b85's run every difference between the two streams lies within 5 um of the change
-(runs/release_1.3.rst).
+In the layout, the ECO replaces the next-state gates of ``u_cfg_port.request_level`` and ``u_cfg_port.cfg_ack`` and
+the gate that forms the enable of ``cfg_rdata``, at the west edge of the top, on the sites of fillers, and routes
+their nets again. No other cell is moved or resized, no other wire changes, and the pins, the outline, the clock tree
+and the scan chains stay as they are (runs/release_1.3.rst).
 
 The timing views are written in one OpenROAD session per corner, from an SDC without a driving cell on any input,
 because a session with several corners loaded gives the fast view the slow clock-to-output and hides hold misses
-one level up. The corners' voltages and temperatures are those of the kit's Liberty files.
+one level up. The top's session reads the slice's view of the same corner, and stops if any block instance has no
+Liberty cell there, since the written model would leave out every arc through it. Each level's three views must
+have the same pins and arc types (``reports/6_final_views.rpt``). The corners' voltages and temperatures are those of the kit's Liberty files.
 
 The fakeram macros (the slice's rule banks and the top's session tables) have a single typical view, which the flow
 and sign-off read at every corner with a 10% derate on its delays. Every timing figure on a path that starts or ends

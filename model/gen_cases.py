@@ -31,6 +31,7 @@ RESET_CFG = 0x09
 CFG_WRITE_NOWAIT = 0x0A
 MARK = 0x0B
 RESET_SWEEP = 0x0C
+CFG_RESET_ANSWER = 0x0D
 
 # MARK numbers that the bench acts on: a steady window, and a window of one-row lookups beside rule accesses
 STEADY_START, STEADY_END = 1, 2
@@ -55,7 +56,7 @@ class CaseFile:
         self.next_tag = 0
         self.uncertain = set()
         self.lookup_count = 0
-        self.swept = False
+        self.closed_by = None
         self._open_window([])
 
     def _open_window(self, carried):
@@ -172,7 +173,25 @@ class CaseFile:
         the sessions, descriptors, default actions and staging registers is not modelled, so the sweep ends the case."""
         self._close_window()
         self.records.append(record(RESET_SWEEP, lead_ps << 64 | step_ps << 32 | trials))
-        self.swept = True
+        self.closed_by = "reset sweep"
+        self._open_window([])
+
+    def cfg_reset_answer(self, points, lead_ps, step_ps, block, port):
+        """rst_cfg_n pulses in the clk_cfg cycle before cfg_ack rises for a write of DESCRIPTOR[block] or
+        DEFAULT_ACTION[port]. The bench offers the window's lookups again and again until its trials end, so the
+        window holds lookups only, and none of them may read that descriptor or default action. The trials move the
+        block's generation, which the model does not follow, so they end the case."""
+        requests = [value for kind, value in self.lookup_items if kind == "lookup"]
+        if self.operations or not requests:
+            raise ModelError(f"{self.name}: the window before the reset answer trials must hold lookups only")
+        for request in requests:
+            result = self.model.lookup(request).result
+            if (request >> 60) & 0x3F == port or (result >> 28 & 1 and (result >> 16) & 0x3F == block):
+                raise ModelError(f"{self.name}: lookup with tag {result & 0xFF} meets the trials' writes")
+        self._close_window()
+        value = port << 104 | block << 96 | step_ps << 64 | lead_ps << 32 | points
+        self.records.append(record(CFG_RESET_ANSWER, value))
+        self.closed_by = "clk_cfg reset answer trials"
         self._open_window([])
 
     def finish(self):
@@ -199,8 +218,8 @@ class CaseFile:
         return False
 
     def _close_window(self, droppable=False, carried=()):
-        if self.swept and (self.operations or self.lookup_items):
-            raise ModelError(f"{self.name}: records follow the reset sweep")
+        if self.closed_by and (self.operations or self.lookup_items):
+            raise ModelError(f"{self.name}: records follow the {self.closed_by}")
         requests = [value for kind, value in self.lookup_items if kind == "lookup"]
         replay = copy.deepcopy(self.start)
         outcomes = [[replay.lookup(request)] for request in requests]
@@ -761,6 +780,28 @@ def run_cfg_reset(case):
     case.sync()
     case.read(ADDR_DESCRIPTOR + 0)
     case.read_counters()
+
+
+def run_cfg_reset_answer(case):
+    """rst_cfg_n pulsed in the clk_cfg cycle before cfg_ack would rise for a descriptor or default-action write, from
+    five start points 4.5 to 1.3 ns ahead of that edge, under one-row and four-row lookups and misses."""
+    rng = case.random
+    ports = range(8)
+    set_default_actions(case, ports, 0x20)
+    rows16 = case.model.rows(16)
+    case.write_block(0, ladder(16, 0x50))
+    case.write_block(rows16, ladder(64, 0x80))
+    case.set_descriptor(0, 0, 16)
+    case.set_descriptor(2, rows16, 64)
+    hosts = new_hosts(rng, 12, ports)
+    install_all(case, hosts, [2 if index % 4 == 3 else 0 for index in range(len(hosts))])
+    case.sync()
+
+    for _ in range(400):
+        host = stranger(rng, ports) if rng.random() < 0.1 else rng.choice(hosts)
+        index = rng.randrange(64 if host.pointer == 2 else 16) if rng.random() < 0.9 else None
+        case.lookup(**packet(rng, host, dport=ladder_port(rng, index)))
+    case.cfg_reset_answer(5, 4500, 800, 1, 48)
 
 
 def run_regmap(case):
@@ -1511,6 +1552,7 @@ RUNS = {
     "random": run_random,
     "ecc_sweep": run_ecc_sweep,
     "core_reset_sweep": run_core_reset_sweep,
+    "cfg_reset_answer": run_cfg_reset_answer,
 }
 
 

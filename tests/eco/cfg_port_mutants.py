@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SOURCE = ROOT / "build" / "eco"
 PORT = SOURCE / "rtl" / "dacl_cfg_port.sv"
-RUNS = ["workload", "core_reset_sweep", "cfg_reset", "regmap", "sessions", "rulewrites", "replace", "random", "ecc",
+RUNS = ["workload", "core_reset_sweep", "cfg_reset", "cfg_reset_answer", "regmap", "sessions", "rulewrites", "replace", "random", "ecc",
         "sustain64", "bursts", "ecc_sweep"]
 REGISTERS = {"request_pin": 1, "request_write": 1, "request_address": 16, "request_data": 32, "request_level": 1,
              "cfg_ack": 1, "cfg_rdata": 32}
@@ -108,7 +108,8 @@ def build_schema():
     schema.condition("      else if (answer)", "answer", "condition answer of request_level")
     schema.condition("      if (answer)\n        cfg_ack_q", "answer", "condition answer of cfg_ack")
     schema.condition("      else if (!request_pin)", "!request_pin", "condition !request_pin")
-    schema.condition("    if (answer)\n      cfg_rdata_q", "answer", "condition answer of cfg_rdata")
+    schema.condition("    if (answer && reset_n)\n      cfg_rdata_q", "answer", "condition answer of cfg_rdata")
+    schema.condition(" && reset_n)\n      cfg_rdata_q", "reset_n", "condition reset_n of cfg_rdata")
     schema.constant("      request_pin_q <= 1'b0;", "1'b0", "reset value of request_pin")
     schema.constant("      request_level_q <= 1'b0;\n      cfg_ack_q", "1'b0", "reset value of request_level")
     schema.constant("      cfg_ack_q <= 1'b0;\n    end else", "1'b0", "reset value of cfg_ack")
