@@ -58,7 +58,6 @@
       "+test=rulewrites",
       "+test=replace",
       "+test=core_reset_sweep",
-      "+test=cfg_reset",
       "+test=cfg_reset_answer",
       "+test=regmap",
       "+test=ecc",

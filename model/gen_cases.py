@@ -783,23 +783,26 @@ def run_cfg_reset(case):
 
 
 def run_cfg_reset_answer(case):
-    """rst_cfg_n pulsed in the clk_cfg cycle before cfg_ack would rise for a descriptor or default-action write, from
-    five start points 4.5 to 1.3 ns ahead of that edge, under one-row and four-row lookups and misses."""
+    """The release 1.3 register port's clk_cfg reset run: the cfg_reset case, then rst_cfg_n pulsed in the clk_cfg
+    cycle before cfg_ack would rise for a descriptor or default-action write, from five start points 4.5 to 1.3 ns
+    ahead of that edge, under one-row and four-row lookups and misses. The release 1.2 bench has no such record, so
+    this is a case file of its own. The cfg_reset part keeps that case's seed, so its records are the same."""
+    case.random = random.Random(list(RUNS).index("cfg_reset") + 1)
+    run_cfg_reset(case)
+
+    # Trial traffic, clear of descriptor 1 and port 48, which the trials write
     rng = case.random
     ports = range(8)
-    set_default_actions(case, ports, 0x20)
-    rows16 = case.model.rows(16)
-    case.write_block(0, ladder(16, 0x50))
-    case.write_block(rows16, ladder(64, 0x80))
-    case.set_descriptor(0, 0, 16)
-    case.set_descriptor(2, rows16, 64)
+    rows64 = case.model.rows(64)
+    case.write_block(rows64, ladder(16, 0x50))
+    case.set_descriptor(2, rows64, 16)
     hosts = new_hosts(rng, 12, ports)
-    install_all(case, hosts, [2 if index % 4 == 3 else 0 for index in range(len(hosts))])
+    install_all(case, hosts, [0 if index % 4 == 3 else 2 for index in range(len(hosts))])
     case.sync()
 
     for _ in range(400):
         host = stranger(rng, ports) if rng.random() < 0.1 else rng.choice(hosts)
-        index = rng.randrange(64 if host.pointer == 2 else 16) if rng.random() < 0.9 else None
+        index = rng.randrange(64 if host.pointer == 0 else 16) if rng.random() < 0.9 else None
         case.lookup(**packet(rng, host, dport=ladder_port(rng, index)))
     case.cfg_reset_answer(5, 4500, 800, 1, 48)
 

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SOURCE = ROOT / "build" / "eco"
 PORT = SOURCE / "rtl" / "dacl_cfg_port.sv"
-RUNS = ["workload", "core_reset_sweep", "cfg_reset", "cfg_reset_answer", "regmap", "sessions", "rulewrites", "replace", "random", "ecc",
+RUNS = ["workload", "core_reset_sweep", "cfg_reset_answer", "regmap", "sessions", "rulewrites", "replace", "random", "ecc",
         "sustain64", "bursts", "ecc_sweep"]
 REGISTERS = {"request_pin": 1, "request_write": 1, "request_address": 16, "request_data": 32, "request_level": 1,
              "cfg_ack": 1, "cfg_rdata": 32}
