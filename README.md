@@ -17,18 +17,20 @@ passed too. The top gives **SIGNOFF PASS** under `signoff run --release` (setup 
 every own check passes: flat timing at SS and FF in both modes, scan shift through every chain of both levels, the
 SLVT share, the floorplan figures and the withdrawn-shape check; the summary ends "sign-off summary: signed off".
 
-Release 1.3 fixes the register port's one open fault (a `rst_core_n` reset alone while `cfg_ack` is high repeated the
-access) as an ECO on the routed release 1.2 top. Landed so far (runs/release_1.3.rst): the specification of the new
+Release 1.3 fixes the register port's open faults as an ECO on the routed release 1.2 top: a `rst_core_n` reset alone
+while `cfg_ack` is high repeated the access, and `cfg_rdata` loaded at the first edge of a `rst_cfg_n` reset that held
+`cfg_ack` low. The second fault was added to the patch after the ECO runs described below, which therefore changed
+two gates where the patch now changes three; the ECO of the current patch has not been laid out yet. Landed so far (runs/release_1.3.rst): the specification of the new
 outcome, the change as a patch to a copy of the frozen RTL (`eco/register_port.patch`, `make eco-source`), its
 bench and unit tests, which pass on the patched RTL and fail on the release 1.2 port, the ECO's sign-off
 configuration (`signoff/pewsey_dacl_eco.toml`), and the ECO stage (`make route-eco`), which on a rebuild of
 release 1.2 (commit 6b05b85's run) replaced two gates, moved no cell, routed the 10 changed nets alone with no
 violation and left every other wire as it was. On that run the GDS differs from the base only inside the change's
 box, `signoff` passes equivalence on the ECO'd top and fails it on the base at the two port registers, and the
-`[frozen]` check passes. In that build, `signoff run --release` gave **SIGNOFF PASS** on the ECO'd top (31 items,
+`[frozen]` check passes. In that build (of the two-gate patch), `signoff run --release` gave **SIGNOFF PASS** on the ECO'd top (31 items,
 gate-level bench included; setup +14.66 ps, hold +1.99 ps at FF) and on the slice, with the before-and-after table
-in runs/release_1.3.rst; that build was laid stage by stage, so it is not the release. Open: release 1.3's own
-`make signoff` from a clean checkout, and the tag.
+in runs/release_1.3.rst; that build was laid stage by stage, so it is not the release. Open: the ECO and sign-off
+of the current patch, release 1.3's own `make signoff` from a clean checkout, and the tag.
 
 ## Targets and results
 
@@ -72,8 +74,9 @@ at both levels, synthesis, placement, clock trees, routing to 0 violations at bo
 flat timing across and inside the slices, scan shift through every chain of both final netlists, the floorplan
 figures, the SLVT share, and releases 1.0, 1.1 and 1.2 themselves.
 
-Open: release 1.3 (runs/release_1.3.rst). Its RTL change and tests have landed and pass on the patched RTL, and
-the ECO stage has run on a rebuild of release 1.2 (commit 6b05b85's run: 10 nets routed alone, no violation, the
+Open: release 1.3 (runs/release_1.3.rst). Its RTL change and tests have landed and pass on the patched RTL
+(commit 4308b74: the read data's reset term and the `cfg_reset_answer` case added; 328 port mutants, 325 killed, 3
+equivalent), and the ECO stage has run on a rebuild of release 1.2 with the earlier, two-gate patch (commit 6b05b85's run: 10 nets routed alone, no violation, the
 GDS difference inside the change's box, equivalence passed on the ECO'd top and failed on the base, `[frozen]`
 passed). The ECO'd top of that build gave SIGNOFF PASS under `--release` (runs/release_1.3.rst, with the
 before-and-after table), but release 1.3's own `make signoff` from a clean checkout has not run, so release 1.3 is
@@ -108,6 +111,13 @@ Known weaknesses:
   slots' number and rate, not their spacing. The slice's `rtl/dacl_slice.sv:166` survivor is now killed by
   `ecc_sweep` (review row 31). The counter-write meeting is tested only in the top's unit testbench, which
   sign-off does not run.
+- A probe found a lookup answered one cycle faster than the bench allows. The `cfg_reset` case generated with seed
+  14 in place of its own seed 2 fails on the release 1.2 RTL and on the release 1.3 patch alike: "record 977:
+  latency 12 cycles, less than an idle engine's". Record 977 is the second lookup after a descriptor write that
+  lengthens block 0 from 40 to 64 rules, and the model takes it as one of the new block (four rows, 13 cycles at
+  least), while 12 cycles fit the old block's two rows; its result is right, since both blocks give the same action.
+  Whether the model's window or the RTL's order of the write against lookups is at fault has not been analysed. The
+  committed cases keep their seeds, and `cfg_reset_answer` starts with `cfg_reset`'s records.
 - The slice's repair round with 10 ps and 10% margins did not settle in its detailed route, so the slice repairs to
   the limits and the top to the margins (runs/dacl_slice_keepout.rst).
 - The repair rounds time the nets around the cells they try on placement estimates, which replace the extracted
@@ -129,8 +139,9 @@ set-up and the withdrawn-shape check, synthesis of both levels, the slice's stag
 floorplan and scan check, and `signoff run --early` on the placed slice and on the top's netlist. The two function runs
 and the flow run go side by side. It ends with a line of passed and failed checks. `.ci/run` on a clean clone with an empty HOME took 546 s on 5bda5b4 with the machine otherwise idle,
 658 s on 2bf328e and 744 s on 00f279d beside the release 1.0 run, 624 s on a8cdf0c beside the release 1.1 run (whose top repair round it pushed out of memory: run CI and `make
-signoff` one at a time on a 47 GB machine), 542 s on a0e11a7 (10 of 10) with the machine otherwise idle, 820 s on 6b4fd58 (10 of 10) beside the release 1.2 run, whose top sign-off run lost its coverage bench build to it (signal 9), 488 s on 18a2cd0 (10 of 10) with the machine otherwise idle, and 502 s on ed3e804 (11 of 11, the ECO copy's
-step added) with the machine otherwise idle.
+signoff` one at a time on a 47 GB machine), 542 s on a0e11a7 (10 of 10) with the machine otherwise idle, 820 s on 6b4fd58 (10 of 10) beside the release 1.2 run, whose top sign-off run lost its coverage bench build to it (signal 9), 488 s on 18a2cd0 (10 of 10) with the machine otherwise idle, 502 s on ed3e804 (11 of 11, the ECO copy's
+step added) with the machine otherwise idle, and 910 s on 4308b74 (13 of 13, the views checks added) beside the
+slice's layout.
 
 Other targets: `make eco-source` (the release 1.3 patch applied to a copy of `rtl/` and `tb/` in `build/eco/`),
 `make synth-eco` (that copy synthesized with the top's settings), `make bench` (all release 1.2 bench runs in
