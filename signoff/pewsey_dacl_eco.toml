@@ -18,7 +18,8 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "build/phys/pewsey_dacl/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The two next-state gates that the ECO replaces, as the ECO stage lists them in reports/port_eco_changes.rpt. The
-# four fillers that made way for their successors are fill, which the check does not count.
-except = ["_31861_", "_31863_"]
-reason = "a functional ECO of the register port's next-state logic on the routed release 1.2 top: two gates replaced"
+# The three gates that the ECO replaces (the next states of request_level and cfg_ack, and the cfg_rdata enable), as
+# the ECO stage lists them in reports/port_eco_changes.rpt. The fillers that made way for their successors are fill,
+# which the check does not count.
+except = ["_31861_", "_31863_", "_26317_"]
+reason = "a functional ECO of the register port's next-state and read-enable logic on the routed release 1.2 top: three gates replaced"

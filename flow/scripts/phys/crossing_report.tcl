@@ -1,7 +1,7 @@
 # Paths between clk_cfg and clk_core at the register port's changed registers, at SS on the extracted parasitics:
 # the request level's crossing into clk_core, the acknowledge and busy levels' crossings into clk_cfg, and every
-# path into the D pins of the two registers whose next state the release 1.3 ECO changes, by launching clock. Run on
-# the routed top and on its ECO, for the release record's comparison.
+# path into the D pins of the registers whose next state the release 1.3 ECO changes (the request level, cfg_ack and
+# cfg_rdata), by launching clock. Run on the routed top and on its ECO, for the release record's comparison.
 source [file dirname [info script]]/load.tcl
 unset -nocomplain ::env(FREE_SCAN_ENABLE)
 set ::clock_tree_built 1
@@ -12,9 +12,10 @@ read_sdc $::env(PHYS_SDC)
 
 set report $results/reports/6_final_crossing_ss.rpt
 set fields {-fields {slew cap fanout} -digits 2}
-set changed [get_pins {u_cfg_port.request_level*/D u_cfg_port.cfg_ack*/D}]
-if {[llength $changed] != 2} {
-  utl::error FLW 99 "Expected the D pins of u_cfg_port.request_level and u_cfg_port.cfg_ack, found [llength $changed]."
+set changed [get_pins {u_cfg_port.request_level*/D u_cfg_port.cfg_ack*/D u_cfg_port.cfg_rdata*/D}]
+if {[llength $changed] != 34} {
+  utl::error FLW 99 "Expected the D pins of u_cfg_port.request_level, cfg_ack and the 32 cfg_rdata registers, found\
+    [llength $changed]."
 }
 set handle [open $report w]
 puts $handle "Register port crossings at SS, [file tail $results]"

@@ -1,8 +1,9 @@
 # Register port ECO of release 1.3 on the routed release 1.2 top
 #
-# Only the next state of two clk_cfg registers changes, the request level and cfg_ack of u_cfg_port. Each register's
-# D is traced back through its buffers to the gate that forms the next state, and one new gate takes that gate's
-# place on the same net. Every net that the old gate read stays, with all its other loads. The new gates take free
+# Only the next state of two clk_cfg registers changes, the request level and cfg_ack of u_cfg_port, and the enable
+# of cfg_rdata, which gains the port's reset. Each register's D is traced back through its buffers to the gate that
+# forms the next state, and the enable back from the read data's selects to the gate that forms it. One new gate
+# takes each such gate's place on the same net. Every net that the old gate read stays, with all its other loads. The new gates take free
 # sites beside the old ones, and the nets whose pins changed lose their wires. This stage writes the patched database
 # and its DEF; port_eco_route.tcl routes those nets alone, and port_eco_finish.tcl checks and fills the result.
 source [file dirname [info script]]/load.tcl
@@ -152,6 +153,8 @@ dict set old_next level [expr {$R & $request & ($level | $idle)}]
 dict set old_next ack [expr {$R & $acknowledge & ($level | $ack)}]
 dict set new_next level [expr {$R & ($forward | ($level & (~$acknowledge | $ack))) & $full}]
 dict set new_next ack [expr {$R & ($answer | ($ack & $request))}]
+dict set old_next enable $answer
+dict set new_next enable [expr {$R & $answer}]
 
 # Gates of the new next states, each with its inputs by function, the first whose inputs all exist as nets. The
 # request level's forward term leaves out the level itself: with the level set, a forward's idle acknowledge keeps
@@ -163,8 +166,12 @@ dict set gates level {
 dict set gates ack {
   {AO32x2 {A1 ack A2 request A3 R B1 answer B2 R}}
 }
+dict set gates enable {
+  {AND4x1 {A level B acknowledge C ack_n D R}}
+}
 set signals [dict create R $R level $level ack $ack request $request idle $idle answer $answer \
-  answer_n [expr {~$answer & $full}] acknowledge_n [expr {~$acknowledge & $full}]]
+  answer_n [expr {~$answer & $full}] acknowledge_n [expr {~$acknowledge & $full}] ack_n [expr {~$ack & $full}] \
+  acknowledge $acknowledge]
 
 # Site for a new cell: the nearest span of a row, in whole sites, that holds nothing but fill, within 20 um and ten
 # rows of the point. The fillers in the span make way for the cell, and their names are returned.
@@ -294,6 +301,92 @@ foreach variable {level ack} {
     ([[$root($variable) getMaster] getName]) on net [$net getName]"
 }
 
+# Read data enable
+# Each cfg_rdata register's D cone is walked back to the nets that carry functions of the leaves alone, its selects.
+# Every select must carry release 1.2's enable, and lead back through buffers to one gate, whose buffer tree must
+# reach nothing but the read data's cones.
+proc is_buffer {inst} {
+  return [expr {[cell_function [[$inst getMaster] getName] Y] eq {$in(A)}}]
+}
+
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_cfg_port.cfg_rdata* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend read_registers $inst
+  }
+}
+if {[llength $read_registers] != 32} {
+  utl::error FLW 101 "[llength $read_registers] cfg_rdata registers found, 32 expected."
+}
+set register(enable) [lindex $read_registers 0]
+set read_selects {}
+set read_cone {}
+foreach inst $read_registers {
+  set frontier [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set driver [net_driver $net]
+      if {$driver eq "" || [[[$driver getInst] getMaster] isSequential]} {
+        continue
+      }
+      dict set read_cone [[$driver getInst] getName] 1
+      foreach iterm [[$driver getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[net_table [$iterm getNet]] ne ""} {
+          dict set read_selects [[$iterm getNet] getName] 1
+        } else {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+set enable_roots {}
+foreach name [dict keys $read_selects] {
+  set net [$block findNet $name]
+  if {[dict get $tables $net] != [dict get $old_next enable]} {
+    utl::error FLW 102 "The cfg_rdata select $name does not carry the read enable of release 1.2."
+  }
+  set driver [net_driver $net]
+  while {$driver ne "" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [net_driver $net]
+  }
+  if {$driver eq ""} {
+    utl::error FLW 82 "The cfg_rdata select $name has no gate behind its buffers."
+  }
+  dict set enable_roots [$net getName] [$driver getInst]
+}
+if {[dict size $enable_roots] != 1} {
+  utl::error FLW 103 "The cfg_rdata selects lead back to [dict size $enable_roots] gates, one expected."
+}
+set root_net(enable) [$block findNet [lindex [dict keys $enable_roots] 0]]
+set root(enable) [lindex [dict values $enable_roots] 0]
+set frontier [list $root_net(enable)]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend next [[$inst findITerm Y] getNet]
+      } elseif {![dict exists $read_cone [$inst getName]]} {
+        utl::error FLW 104 "The read enable [$root_net(enable) getName] also reaches [$inst getName]."
+      }
+    }
+  }
+  set frontier $next
+}
+utl::report "cfg_rdata: enable from [$root(enable) getName] ([[$root(enable) getMaster] getName]) on net\
+  [$root_net(enable) getName], [dict size $read_selects] selects"
+
 # Nets that carry only functions of the leaves, up to six gates from them
 set pool [dict keys $leaf_tables]
 set frontier $pool
@@ -320,7 +413,7 @@ for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
 
 # Input nets of the new gates: a net of the old gate of the same register first, then one of the other's, then
 # the one with the nearest driver
-foreach variable {level ack} {
+foreach variable {level ack enable} {
   set own($variable) {}
   foreach iterm [$root($variable) getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -328,7 +421,7 @@ foreach variable {level ack} {
     }
   }
 }
-foreach {variable other} {level ack ack level} {
+foreach {variable other} {level ack ack level enable ack} {
   set origin [$root($variable) getLocation]
   set choice($variable) {}
   foreach alternative [dict get $gates $variable] {
@@ -399,7 +492,7 @@ close $handle
 set rerouted {}
 set new_gates {}
 set boxes {}
-foreach {variable name} {level port_eco_request_level ack port_eco_cfg_ack} {
+foreach {variable name} {level port_eco_request_level ack port_eco_cfg_ack enable port_eco_read_enable} {
   set cell $gate_cell($variable)
   set old $root($variable)
   regexp {_ASAP7_75t_(R|L|SL)$} [[$old getMaster] getName] -> flavour
@@ -464,6 +557,12 @@ foreach variable {level ack} {
   }
   utl::report "[$register($variable) getName] has the next state of release 1.3"
 }
+foreach name [dict keys $read_selects] {
+  if {[net_table [$block findNet $name]] != [dict get $new_next enable]} {
+    utl::error FLW 85 "The cfg_rdata select $name does not carry the read enable of release 1.3."
+  }
+}
+utl::report "Every cfg_rdata select carries the read enable of release 1.3"
 
 # Sites beside the old gates
 set fillers_removed {}
@@ -477,7 +576,7 @@ foreach gate $new_gates {
 estimate_parasitics -placement
 read_stage_sdc
 set hold_margin [expr {[info exists ::env(PHYS_ECO_LINK_HOLD_MARGIN)] ? $::env(PHYS_ECO_LINK_HOLD_MARGIN) : 0}]
-foreach {variable gate} [list level [lindex $new_gates 0] ack [lindex $new_gates 1]] {
+foreach {variable gate} [list level [lindex $new_gates 0] ack [lindex $new_gates 1] enable [lindex $new_gates 2]] {
   set pin [get_pins [$gate getName]/Y]
   set_case_analysis 0 [get_ports scan_en]
   set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max -scenes ss] 0] slack]
@@ -488,8 +587,11 @@ foreach {variable gate} [list level [lindex $new_gates 0] ack [lindex $new_gates
   if {$setup < 0} {
     utl::error FLW 86 "The new gate [$gate getName] misses setup by [format %.1f [expr {-$setup}]] ps at SS."
   }
+  if {$hold < $hold_margin && $variable eq "enable"} {
+    utl::error FLW 105 "The new gate [$gate getName] misses the hold margin by [format %.1f [expr {$hold_margin - $hold}]]\
+      ps at FF."
+  }
   if {$hold < $hold_margin} {
-    set d [$register($variable) findITerm D]
     regexp {_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> flavour
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_$flavour -load_pins [get_pins [$register($variable) getName]/D] \
       -buffer_name port_eco_hold_$variable -net_name port_eco_hold_net_$variable
