@@ -295,6 +295,26 @@ check-eco-xor-bad: $(ECO_PHYS)/reports/6_final_xor.rpt
 	tail -1 build/phys/bad_xor/xor.rpt
 	grep -q "^layout difference failed" build/phys/bad_xor/xor.rpt
 
+# The ECO stage must fail on a top whose read data enable is not release 1.2's. The synthesized top and the placed
+# slice's views do, as in CI.
+ECO_BAD_ENABLE = build/phys/bad_enable
+ECO_BAD_ENV = PHYS_PLATFORM=$(PHYS_PLATFORM) PHYS_RESULTS=$(ECO_BAD_ENABLE) PHYS_VT="LVT RVT SLVT" \
+	PHYS_DESIGN=pewsey_dacl PHYS_NETLIST=$(TOP_NETLIST) PHYS_SDC=constraints/pewsey_dacl.func.sdc \
+	PHYS_MACRO_LEFS="$(PHYS_PLATFORM)/lef/fakeram_256x128.lef $(PHYS_PLATFORM)/lef/fakeram_256x64.lef \
+	$(SLICE_VIEWS)/dacl_slice.lef" PHYS_MACRO_LIBS="$(PHYS_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
+	$(PHYS_PLATFORM)/lib/NLDM/fakeram_256x64.lib ss=$(SLICE_VIEWS)/dacl_slice_slow.lib \
+	ff=$(SLICE_VIEWS)/dacl_slice_fast.lib" PHYS_SIGNAL_LAYERS=M2-M7
+.PHONY: check-eco-enable-bad
+check-eco-enable-bad: $(SLICE_VIEWS)/dacl_slice.lef $(SLICE_VIEWS)/dacl_slice_fast.lib
+	rm -rf $(ECO_BAD_ENABLE)
+	mkdir -p $(ECO_BAD_ENABLE)
+	$(ECO_BAD_ENV) BAD_DB=$(ECO_BAD_ENABLE)/swapped.odb $(PHYS_OPENROAD) tests/cases/eco_enable_swapped.tcl \
+		> $(ECO_BAD_ENABLE)/swap.log 2>&1
+	! $(ECO_BAD_ENV) PHYS_ECO_IN=$(ECO_BAD_ENABLE)/swapped.odb PHYS_ECO_OUT=6_final $(PHYS_OPENROAD) \
+		$(PHYS_SCRIPTS)/port_eco.tcl > $(ECO_BAD_ENABLE)/eco.log 2>&1
+	tail -1 $(ECO_BAD_ENABLE)/eco.log
+	grep -q "FLW-0102" $(ECO_BAD_ENABLE)/eco.log
+
 # The ECO's finish must fail on its routed database with one wire outside the change moved. The bad copy lies under
 # the ECO's level, which gives the finish its settings.
 ECO_BAD_WIRES = $(ECO_PHYS)/bad_wires

@@ -85,6 +85,7 @@ wait
 finish top_function
 finish slice_function
 finish phys
+run eco_enable_bad make check-eco-enable-bad
 run withdrawn make check-withdrawn
 
 echo
