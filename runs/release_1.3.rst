@@ -1,10 +1,11 @@
 Release 1.3: register port ECO
 ==============================
 
-Release 1.3 fixes the register port fault of review row 26 as an ECO on the routed release 1.2 top. This record
-covers the work of the first session on it: the change and its tests on the RTL, the rebuild of the release 1.2 top
-that the ECO starts from, and the ECO stage. Release 1.3 has not had its ``make signoff`` yet, so nothing here is
-signed off.
+Release 1.3 fixes two register port faults as an ECO on the routed release 1.2 top: the fault of review row 26,
+and ``cfg_rdata`` loading at the first edge of a ``rst_cfg_n`` reset that held ``cfg_ack`` low. This record covers
+the change and its tests on the RTL, the rebuilds of the release 1.2 top that the ECO starts from, the ECO stage on
+the first patch (two gates), and the ECO of the current patch (three gates) with the top's typical view mended.
+Release 1.3 has not had its own ``make signoff`` from a clean checkout yet.
 
 The change
 ----------
@@ -26,6 +27,14 @@ or removed. In the next-state logic, with R the port's synchronous reset:
    * - ``cfg_ack``
      - R and acknowledge and (``request_level`` or ``cfg_ack``)
      - R and (``answer`` or (``cfg_ack`` and ``request_pin``))
+   * - ``cfg_rdata`` enable
+     - ``answer``
+     - R and ``answer``
+
+The read data's enable was added to the patch after the first ECO runs (below). Before it, the enable had no term
+of R: at the first edge with the synchronized reset low, ``request_level`` and the synchronized acknowledge still
+held, so ``answer`` was true, ``cfg_ack`` was held at 0 by the reset, and ``cfg_rdata`` loaded the core's data
+anyway. The release 1.2 RTL has the same line.
 
 The release 1.2 RTL and benches stay in ``rtl/`` and ``tb/``, so that ``make`` rebuilds the frozen top. The change,
 with the bench and unit testbench changes that go with it, is ``eco/register_port.patch``; ``make eco-source``
@@ -33,7 +42,9 @@ applies it to a copy in ``build/eco/``, ``make synth-eco`` synthesizes that copy
 (the reference of the ECO's equivalence check), and ``signoff/pewsey_dacl_eco.toml`` signs the ECO'd top off, with
 the top's shared settings, the locked limits and a ``[frozen]`` table on the release 1.2 top. The bench of the ECO
 runs ``core_reset_sweep`` in place of ``core_reset``: the same kind of case, ending with a sweep of core resets
-across register accesses.
+across register accesses. In the same way it runs ``cfg_reset_answer`` in place of ``cfg_reset``: the cfg_reset case
+with its own seed and records, followed by the read data's trials below. Sign-off's design check allows 12 bench
+runs, and a listing with ``cfg_reset_answer`` as a thirteenth run failed it ("13 runs (at most 12)").
 
 Tests on the RTL
 ----------------
@@ -56,10 +67,27 @@ With the release 1.2 ``dacl_cfg_port.sv`` in a scratch copy, the new tests fail:
       expected 00000000 under mask ffffffff
       reset sweep trial 49: cfg_ack rose 2 times for one request
 
+The read data's case, ``cfg_reset_answer``, makes 40 trials under lookup traffic. In each, a read of ``ID`` or of the
+other trial register is acknowledged, then a write of ``DESCRIPTOR[1]`` or ``DEFAULT_ACTION[48]`` is raised and
+``rst_cfg_n`` pulses in the ``clk_cfg`` cycle before the edge at which its ``cfg_ack`` would rise (measured on the
+same write without a reset, before and after the trial), from five start points 4.5 to 1.3 ns ahead of that edge,
+for 0.6 to 2.7 ns (ending before the edge) or 7.6 to 10.8 ns (spanning it), with ``cfg_req`` held or released.
+``cfg_rdata`` must keep the last acknowledged value at every edge until ``cfg_ack`` next rises. On the port before
+the change it fails at the edge in every trial, and passes with it (1.2 s of wall time):
+
+::
+
+    bench cfg_reset_answer: BENCH FAIL 40 errors
+      clk_cfg reset answer trial 0 (descriptor write, 2.73 ns pulse from 4.50 ns before the edge, cfg_req held):
+      cfg_rdata 00030108 from the clk_cfg edge at which cfg_ack would have risen, expected 00000000 from the last
+      acknowledge
+
 ``tests/eco/cfg_port_mutants.py`` builds the port with each of its 325 mutants (each register bit, handshake term,
 condition, operator and constant inverted or stuck, and each lost reset) and runs the 12 bench runs and the unit
 testbench on seed 1 against each. Its first run left 6 real survivors, each of which got a test (review row 30); the
-last run reads ``325 mutants, 322 killed, 3 equivalent, 0 survived``. The three that change no output are
+last run of the first patch read ``325 mutants, 322 killed, 3 equivalent, 0 survived``, and with the read data's
+reset term (commit 4308b74, ``cfg_reset_answer`` in place of ``cfg_reset``) it reads ``328 mutants, 325 killed, 3
+equivalent, 0 survived``; the term stuck at 1, which is the old fault, is killed by ``cfg_reset_answer`` alone. The three that change no output are
 terms of ``forward`` and ``answer`` that other terms imply, with the proof in the script. One survivor, ``forward``
 without ``!busy_sync``, is killed only with ``clk_core`` at a third of its rate: at 909 ps the drain always ends
 before the ``clk_cfg`` side can forward again.

@@ -111,13 +111,13 @@ Known weaknesses:
   slots' number and rate, not their spacing. The slice's `rtl/dacl_slice.sv:166` survivor is now killed by
   `ecc_sweep` (review row 31). The counter-write meeting is tested only in the top's unit testbench, which
   sign-off does not run.
-- A probe found a lookup answered one cycle faster than the bench allows. The `cfg_reset` case generated with seed
-  14 in place of its own seed 2 fails on the release 1.2 RTL and on the release 1.3 patch alike: "record 977:
-  latency 12 cycles, less than an idle engine's". Record 977 is the second lookup after a descriptor write that
-  lengthens block 0 from 40 to 64 rules, and the model takes it as one of the new block (four rows, 13 cycles at
-  least), while 12 cycles fit the old block's two rows; its result is right, since both blocks give the same action.
-  Whether the model's window or the RTL's order of the write against lookups is at fault has not been analysed. The
-  committed cases keep their seeds, and `cfg_reset_answer` starts with `cfg_reset`'s records.
+- The bench's latency floor can fail a correct lookup. The model gives each lookup the most rows of its possible
+  outcomes, and a lookup in a descriptor write's window whose old and new blocks give the same action has no
+  alternative result, so the bench asks it for the new block's rows although the old block is allowed (interface
+  document, Requests that meet). The `cfg_reset` case generated with seed 14 in place of its own seed 2 shows it
+  on the release 1.2 RTL and on the release 1.3 patch alike: "record 977: latency 12 cycles, less than an idle
+  engine's", the second lookup after a write that lengthens block 0 from 40 rules (two rows) to 64 (four), with
+  the right result. The committed cases keep their seeds, and `cfg_reset_answer` starts with `cfg_reset`'s records.
 - The slice's repair round with 10 ps and 10% margins did not settle in its detailed route, so the slice repairs to
   the limits and the top to the margins (runs/dacl_slice_keepout.rst).
 - The repair rounds time the nets around the cells they try on placement estimates, which replace the extracted
