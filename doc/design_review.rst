@@ -292,8 +292,8 @@ weaknesses were found while the interface document's table of requests that meet
        high", "request held across a core reset: cfg_ack rose 2 times, expected 1"). Cases for a core reset while
        an access is under way at the core and for both resets together pass too. The port's own mutants
        (``tests/eco/cfg_port_mutants.py``, every register bit, handshake term, condition and constant inverted or
-       stuck, and each lost reset) are 325, of which 322 are killed by the bench or the unit testbench and 3 change
-       no output (their proofs are in the script). The ECO stage's records on commit 6b05b85's run: no other net's
+       stuck, and each lost reset) are 328 with the read data's reset term (commit 4308b74), of which 325 are
+       killed by the bench or the unit testbench and 3 change no output (their proofs are in the script). The ECO stage's records on commit 6b05b85's run: no other net's
        wire changed, the GDS differs only inside the change's box, and equivalence against the patched RTL passes
        on the ECO'd top and fails on the base at ``u_cfg_port.cfg_ack`` and ``request_level``
        (runs/release_1.3.rst), and sign-off's gate-level bench passed on that netlist.

@@ -8,6 +8,10 @@ We ran it on a clean rebuild of release 1.2 (commit 9e12ef1), whose ``6_final.od
 folder and taken as it was (``make -o build/phys/pewsey_dacl/6_final.odb``), with the routed slice's views under
 ``SLICE_ROUTED=build/base/dacl_slice``. The stage ran on 4 threads.
 
+This record is of the first patch. The current patch also gives the enable of ``cfg_rdata`` the port's reset, and
+the stage then replaces a third gate, the enable's AND3, by an AND4 on the same net. Its run is in the release 1.3
+record (The current patch on a fourth machine).
+
 The change
 ----------
 

@@ -273,8 +273,8 @@ FF, address window +28.20 ps of setup and +6.17 ps of hold, registers' mean cloc
      - none
      - none
 
-Sign-off of the ECO'd top in this build
----------------------------------------
+Sign-off of the ECO'd top in this build (first patch)
+-----------------------------------------------------
 
 In the same build folder, once the ECO level and its hand-off were made (``make -j3 route-eco handoff-eco``), the
 slice's and the top's sign-off runs were made as ``make signoff`` makes them, with the release bars, followed by
@@ -348,6 +348,79 @@ CHECK_STAGE=signoff``):
 The ECO'd top's setup, hold and clock slew differ from release 1.2's because its base is another routed top
 (Rebuilding the release 1.2 top), not because of the change: the flow's reports of the base and of the ECO level
 agree to the hundredth of a ps.
+
+The current patch on a fourth machine
+-------------------------------------
+
+The current patch adds the read data's reset term, and the top's typical view now reads the slice's typical view
+(below). Both go into one round of layout: this machine, another AMD EPYC of family 25, model 1, without AVX-512,
+rebuilt the base from an empty build folder with the flow of commit 07b0493, whose stages up to the top's final
+database are release 1.2's (``make platform synth-slice synth-top``, ``route-slice handoff-slice``, then the top's
+``6_final.odb``: 169 s, 7,496 s and 11,027 s, with CI and simulations beside the slice). ``make signoff`` then ran
+in the same build folder at commit 4c561cd, which made the ECO level, both hand-offs and both sign-off runs.
+
+The slice repeated release 1.2 to the digit once more (setup +10.18 ps, hold +5.48 ps). The top again agrees with
+the other machines up to the first global route (iteration 2444; 215,899.0 and 215,995.5 um; 360.8 ps; 297,715 um)
+and not after the detailed route, although its processor is the third machine's model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fourth machine, 07b0493
+   * - First repair round's input (``5_eco.log``)
+     - setup -10.11 ps, hold -14.86 ps, 104 register inputs under 2 ps
+   * - Second round's input (``5_eco2.log``)
+     - setup +17.02 ps, hold +1.25 ps, 21 inputs under 2 ps
+   * - Third round's input (``5_eco3.log``)
+     - setup +16.95 ps, hold +2.00 ps, 1 input under 2 ps
+   * - Final flow report
+     - setup +17.03 ps, hold +3.26 ps at SS and +2.03 ps at FF; address window +28.14 ps setup, +5.95 ps hold;
+       mean register latency 584.3 ps, spread 119.2 ps
+
+The ECO stage (``reports/port_eco_changes.rpt``) found the three gates as synthesis left them and replaced each on
+its own net: ``_31861_`` and ``_31863_`` (OA211x2) by ``port_eco_request_level`` (AO333x2) and ``port_eco_cfg_ack``
+(AO32x2), and the enable's ``_26317_`` (AND3x1, whose tree feeds the 32 ``cfg_rdata`` selects and nothing else) by
+``port_eco_read_enable`` (AND4x1 of level, acknowledge, not ``cfg_ack`` and R), all RVT, each within 0.027 um of the
+old centre, on the sites of five fillers. No other cell was resized or moved, and every register kept its clock,
+scan and output nets. On placement estimates the paths through the new gates had 4,386 ps or more of setup at SS and
+35.6 ps or more of hold at FF. The 12 changed nets (the enable's gate adds ``_00086_``, the QN of ``cfg_ack``, and
+``net6316``) routed alone with no violation (133 s), the 23,502 other signal nets kept their wires, and 2 fillers
+closed the rows. The stage took 275 s, 133 s and 500 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Result
+   * - GDS difference by layer (``reports/6_final_xor.rpt``)
+     - 17 of 45 layers differ (GCut, Active, LIG, LISD, V0, M1 to M6, V1 to V5 and SDT), every difference inside
+       (-2.516, 145.390) to (59.054, 216.410) um, the change's outline with 5 um on every side; 0 outside. The box
+       is larger than the first patch's because ``_00086_`` runs to the ``cfg_ack`` pin.
+   * - Flow reports, base and ECO
+     - setup +17.03 and +17.01 ps at SS; hold +3.26 ps at SS and +2.03 ps at FF on both; address window +28.14 and
+       +5.95 ps on both
+   * - Typical views (``reports/6_final_views.rpt``)
+     - slice: 236 pins and buses, 390 arcs; top and ECO: 359 pins and buses, 625 arcs; each the same pins and arc
+       types as the slow and fast views
+   * - Crossings at SS (``reports/6_final_crossing_ss.rpt``), base and ECO
+     - request level +766.20 and +766.16 ps; acknowledge and busy +736.00 and +807.52, +807.54 ps; into the 34
+       changed D pins launched by ``clk_cfg`` +4,432.07 and +4,413.87 ps, launched by ``clk_core`` (the read data
+       from ``u_regs.read_data``) +616.50 ps on both
+
+SIGNOFF_RESULTS
+
+The top's typical view
+----------------------
+
+The top's sessions read a block's Liberty view only at the corner named in ``PHYS_MACRO_LIBS``, and the slice had
+only ``ss=`` and ``ff=`` entries. The TT views session therefore linked the four slices with no Liberty cell (a
+warning, ORD-2011), and ``write_timing_model`` left out every arc through them: the typical view of the release 1.2
+top had no setup or hold arc on ``scan_in[20:5]``, which the slow and fast views have. The slice's typical view is
+now the ``tt=`` entry, ``views.tcl`` stops (FLW-0100) when a block instance has no Liberty cell, and
+``view_arcs.py`` compares each level's three views (part of each hand-off). ``make check-views-bad`` (a session
+macro linked without its Liberty) and ``make check-view-arcs-bad`` (a typical view without an input's setup and
+hold arcs) fail as they should, in CI.
 
 What is open
 ------------

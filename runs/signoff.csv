@@ -24,7 +24,7 @@ pewsey_dacl,bench_rate_64_milli,250
 pewsey_dacl,cell_area_um2,3249.95
 pewsey_dacl,core_area_um2,125288
 pewsey_dacl,die_area_um2,128555
-pewsey_dacl,excepted_endpoints,4590
+pewsey_dacl,excepted_endpoints,4654
 pewsey_dacl,exceptions,18
 pewsey_dacl,hold_slack_ns,-0.005531
 pewsey_dacl,max_delays_ns,15.909

@@ -7,7 +7,7 @@ action of the first match to the policer as a 32-bit result. The top level `pews
 descriptors, admission and merge, over four copies of the hardened rule slice `dacl_slice`. It is written in
 SystemVerilog and built for ASAP7 at 1.1 GHz with ORFS synthesis and our own OpenROAD stages from the floorplan on.
 
-![Routed top after the release 1.3 register port ECO (commit 6b05b85, on a rebuild of release 1.2; runs/release_1.3.rst): the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out. The ECO's two gates lie at the west edge, about 193 um up](runs/pewsey_dacl_eco_routed.png)
+![Routed top after the release 1.3 register port ECO (commit 4c561cd's make signoff, on a fourth machine's rebuild of release 1.2; runs/release_1.3.rst): the four slices along the south edge, the four session macros west in the north band, and the top's own cells in blue; fill is drawn faintly and the supply mesh is left out. The ECO's three gates lie at the west edge, about 193 um up](runs/pewsey_dacl_eco_routed.png)
 
 **Status: release 1.2 is signed off at both levels; release 1.3, the register port ECO, is under way and not
 signed off.** Release 1.2 (tag `v1.2`) was made from commit 348fb89 by one `make signoff` from a clean checkout with
@@ -17,22 +17,28 @@ passed too. The top gives **SIGNOFF PASS** under `signoff run --release` (setup 
 every own check passes: flat timing at SS and FF in both modes, scan shift through every chain of both levels, the
 SLVT share, the floorplan figures and the withdrawn-shape check; the summary ends "sign-off summary: signed off".
 
-Release 1.3 fixes the register port's open faults as an ECO on the routed release 1.2 top: a `rst_core_n` reset alone
-while `cfg_ack` is high repeated the access, and `cfg_rdata` loaded at the first edge of a `rst_cfg_n` reset that held
-`cfg_ack` low. The second fault was added to the patch after the ECO runs described below, which therefore changed
-two gates where the patch now changes three; the ECO of the current patch has not been laid out yet. Landed so far (runs/release_1.3.rst): the specification of the new
-outcome, the change as a patch to a copy of the frozen RTL (`eco/register_port.patch`, `make eco-source`), its
-bench and unit tests, which pass on the patched RTL and fail on the release 1.2 port, the ECO's sign-off
-configuration (`signoff/pewsey_dacl_eco.toml`), and the ECO stage (`make route-eco`), which on a rebuild of
-release 1.2 (commit 6b05b85's run) replaced two gates, moved no cell, routed the 10 changed nets alone with no
-violation and left every other wire as it was. On that run the GDS differs from the base only inside the change's
-box, `signoff` passes equivalence on the ECO'd top and fails it on the base at the two port registers, and the
-`[frozen]` check passes. In that build (of the two-gate patch), `signoff run --release` gave **SIGNOFF PASS** on the ECO'd top (31 items,
-gate-level bench included; setup +14.66 ps, hold +1.99 ps at FF) and on the slice, with the before-and-after table
-in runs/release_1.3.rst; that build was laid stage by stage, so it is not the release. Open: the ECO and sign-off
-of the current patch, release 1.3's own `make signoff` from a clean checkout, and the tag.
+Release 1.3 fixes two register port faults as an ECO on the routed release 1.2 top (`eco/register_port.patch`,
+`make route-eco`): a `rst_core_n` reset alone while `cfg_ack` is high repeated the access, and `cfg_rdata` loaded at
+the first edge of a `rst_cfg_n` reset that held `cfg_ack` low. The top's typical view now carries the slices' arcs.
+On a fourth machine the base was rebuilt from an empty build folder (flow of commit 07b0493) and `make signoff` ran
+in that build at commit 4c561cd (runs/release_1.3.rst, The current patch on a fourth machine). The ECO replaced
+three gates, moved no cell, routed its 12 nets alone with no violation and left every other wire as it was; the GDS
+differs from the base only inside the change's box. The slice gave **SIGNOFF PASS** under `--release` (30 items,
+release 1.2's figures to the digit). The ECO'd top passed 30 items under `--release`, among them equivalence against
+the patched RTL, `[frozen]` (three gates excepted), the gate-level bench with `core_reset_sweep` and
+`cfg_reset_answer`, drc, lvs and slack (setup +17.01 ps, hold +2.03 ps at FF), and failed one, `record`: the
+excepted endpoints rose from 4,590 to 4,654, since the read data's new reset term brings the 32 `cfg_rdata` D pins
+under the `rst_cfg_n` exceptions in both modes. The figure was renewed with `signoff run --only exceptions
+--record` (runs/signoff.csv); the top's whole `--release` run has not been repeated since, so release 1.3 is not
+signed off. Open as well: release 1.3's own `make signoff` from a clean checkout, and the tag.
 
 ## Targets and results
+
+The ECO'd top of commit 4c561cd's `make signoff` (signoff `--release`, one item failed as above; flow reports of the
+ECO level; own checks): setup +17.01 ps at SS, hold +3.26 ps at SS and +2.03 ps at FF, address window +28.14 ps of
+setup and +5.95 ps of hold, clock slew 50.16 ps at TT, mean register latency 584.3 ps and skew 119.2 ps, static IR
+drop 1.58% (VDD) and 1.53% (VSS), power 146.4 mW, 18,908 cells from synthesis and 17,418 logic cells, SLVT share
+passed. The table below is release 1.2's, as signed off.
 
 The picture is drawn from the DEF of the ECO'd top of commit 6b05b85's run, with the supply straps left out (`make build/phys/pewsey_dacl_eco/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from release 1.2 (commit 348fb89, runs/release_1.2.rst) where the row names it, from release 1.1 (commit 897043e, runs/release_1.1.rst) or release 1.0 (commit 2bf328e, runs/release_1.0.rst), or the run named otherwise.
 
@@ -75,12 +81,10 @@ flat timing across and inside the slices, scan shift through every chain of both
 figures, the SLVT share, and releases 1.0, 1.1 and 1.2 themselves.
 
 Open: release 1.3 (runs/release_1.3.rst). Its RTL change and tests have landed and pass on the patched RTL
-(commit 4308b74: the read data's reset term and the `cfg_reset_answer` case added; 328 port mutants, 325 killed, 3
-equivalent), and the ECO stage has run on a rebuild of release 1.2 with the earlier, two-gate patch (commit 6b05b85's run: 10 nets routed alone, no violation, the
-GDS difference inside the change's box, equivalence passed on the ECO'd top and failed on the base, `[frozen]`
-passed). The ECO'd top of that build gave SIGNOFF PASS under `--release` (runs/release_1.3.rst, with the
-before-and-after table), but release 1.3's own `make signoff` from a clean checkout has not run, so release 1.3 is
-not signed off, and review rows 33 and 34 wait for it. The ECO's base cannot be release 1.2's own
+(commit 4308b74: 328 port mutants, 325 killed, 3 equivalent), and the ECO of the current patch has run with both
+levels' sign-off runs as `make signoff` makes them (commit 4c561cd, above). The top's run failed only `record`,
+whose figure has been renewed since; the whole top run has not been repeated, release 1.3's own `make signoff`
+from a clean checkout has not run, and review rows 33 and 34 wait for it. The ECO's base cannot be release 1.2's own
 routed top: that database is gone with the build folder that made it, routed databases are not committed, and the
 top does not rebuild to release 1.2's figures (below). Nothing is in signoff/pending. The session macros' address
 window (28.43 ps against the closure plan's 30 ps) is below, with what limits it.
