@@ -408,7 +408,19 @@ closed the rows. The stage took 275 s, 133 s and 500 s.
        changed D pins launched by ``clk_cfg`` +4,432.07 and +4,413.87 ps, launched by ``clk_core`` (the read data
        from ``u_regs.read_data``) +616.50 ps on both
 
-SIGNOFF_RESULTS
+Sign-off, as ``make signoff`` runs it (commit 4c561cd, 08:12 to 09:27 UTC for both runs and the ECO level):
+
+- ``signoff run signoff/dacl_slice.toml --release``: SIGNOFF PASS, 30 items, setup +10.18 ps, hold +5.48 ps.
+- ``signoff run signoff/pewsey_dacl_eco.toml --release``: 30 items passed and one failed, SIGNOFF FAIL. Passed among
+  them: equiv (3,640 of 3,640 registers' next states against the patched RTL's synthesis), frozen 7 of 7 ("placement:
+  frozen.except allows 3 changes"), gatesim 24 of 24 (``core_reset_sweep`` and ``cfg_reset_answer`` on the final
+  netlist), bench 16 of 16, mutants 30 of 30 and 18 of 20 control mutants (survivors ``rtl/dacl_slice.sv:424`` in
+  ``u_slice0.rsp_error`` and ``rtl/dacl_regs.sv:226`` in ``u_regs.slot_request``), drc, lvs, slack 42 of 42 (setup
+  +17.01 ps, hold +2.03 ps at FF), clock slew 50.16 ps, IR 1.58% and 1.53%, power 146.4 mW. Failed: ``record``,
+  "excepted_endpoints: 4654, recorded as 4590". The change gives the 32 ``cfg_rdata`` D pins a path from
+  ``rst_cfg_n``, whose ``set_max_delay`` and hold false path then cover them in both modes (2 x 32 = 64 more).
+- ``signoff run signoff/pewsey_dacl_eco.toml --only exceptions --record`` renewed the figure in
+  ``runs/signoff.csv`` (4,654). The top's whole ``--release`` run has not been repeated with it.
 
 The top's typical view
 ----------------------
@@ -425,11 +437,9 @@ hold arcs) fail as they should, in CI.
 What is open
 ------------
 
-- ``make signoff`` of release 1.3 from a clean checkout (it builds the base, the ECO level and its hand-off, and
-  signs both levels off with ``--release``), its summary, the before-and-after table against release 1.2 from that
-  run, and tag ``v1.3``. The run has not been made. Release 1.2's took 20,544 s; the ECO stage adds about 15
-  minutes before its reports, and since commit 6b05b85 the base's stream and reports run beside the ECO's stages.
+- The top's ``--release`` run with the renewed record, and release 1.3's own ``make signoff`` from a clean checkout
+  with its summary, the before-and-after table from that run, and tag ``v1.3``. A full run takes about 5.5 hours.
 - The base cannot give release 1.2's figures to the digit (Rebuilding the release 1.2 top): runs repeat on one
-  machine but not across machines.
+  machine but not across machines, and five rebuilds gave five routed tops.
 - The route's copy check (FLW-0097, a copied wire that differs from the route) has not been seen to fail on a bad
   input.
