@@ -325,8 +325,9 @@ weaknesses were found while the interface document's table of requests that meet
      - The README's picture was release 1.1's.
      - low
      - The picture is drawn from the release's own DEF.
-     - The README now shows the ECO'd top of commit 6b05b85's run (``make build/phys/pewsey_dacl_eco/6_final.png
-       PHYS_IMAGE_STRAPS=``). Open until release 1.3's own run draws it.
+     - The README now shows the ECO'd top of commit 4c561cd's ``make signoff`` on a fourth machine's rebuild
+       (``make build/phys/pewsey_dacl_eco/6_final.png PHYS_IMAGE_STRAPS=``). Open until release 1.3's own run draws
+       it.
    * - 34
      - A clean ``make signoff`` of 9e12ef1 on a second machine of the same kind repeated the slice to the digit,
        but not the top (setup +11.83 ps against +18.46 ps), so the release 1.2 top could not simply be rebuilt as
@@ -337,5 +338,6 @@ weaknesses were found while the interface document's table of requests that meet
      - A rebuild of 9e12ef1 here: placement, tree and global route equal the second machine's to the digit, the
        global route stage, the detailed route and extraction repeat byte for byte on this machine, and the routed
        top differs from the other machines' (setup +14.60 ps). A third machine's rebuild for the ECO's second
-       run agrees up to the global route too, and its routed top differs again (setup +14.66 ps). Open until
-       release 1.3's run.
+       run agrees up to the global route too, and its routed top differs again (setup +14.66 ps), and so does a
+       fourth machine's of the same processor model (+17.03 ps, runs/release_1.3.rst). Open until release 1.3's
+       run.

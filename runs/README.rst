@@ -447,3 +447,34 @@ as ``make build/phys/pewsey_dacl/6_ir_VDD.png`` does for a whole run).
      - 0 (drc, routing)
      - 3,255
      - release_1.3.rst
+   * - Rebuild of the release 1.2 top on a fourth machine (flow of 07b0493), the base of the current patch
+     - top
+     - final flow report
+     - +17.03
+     - 0
+     - +2.03
+     - 0
+     - 0 (router, all routes)
+     - 65,207 (design area)
+     - release_1.3.rst
+   * - Register port ECO of the current patch on that top (three gates, 12 nets routed alone)
+     - top
+     - final flow report of the ECO level
+     - +17.01
+     - 0
+     - +2.03
+     - 0
+     - 0 (router, the 12 changed nets)
+     - 65,207 (design area)
+     - release_1.3.rst
+   * - ``make signoff`` at 4c561cd in that build (slice SIGNOFF PASS; ECO'd top 30 items passed, ``record``
+       failed on the excepted endpoints, since renewed)
+     - top
+     - sign-off, SIGNOFF FAIL (``--release``)
+     - +17.01
+     - 0
+     - +2.03
+     - 0
+     - 0 (drc, routing)
+     - 3,255
+     - release_1.3.rst

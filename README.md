@@ -139,7 +139,8 @@ Known weaknesses:
 The test command is `make ci`. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels (the top's on the release 1.3 ECO copy of its RTL and bench, `signoff/pewsey_dacl_eco.toml`), the
 four-state reset check in Icarus and the top's unit testbench on that copy, the slice's unit testbench, the release
-set-up and the withdrawn-shape check, synthesis of both levels, the slice's stages through detailed placement with the
+set-up and the withdrawn-shape check, the bad inputs of the views checks and of the ECO stage's enable check
+(`make check-views-bad check-view-arcs-bad check-eco-enable-bad`), synthesis of both levels, the slice's stages through detailed placement with the
 floorplan and scan check, and `signoff run --early` on the placed slice and on the top's netlist. The two function runs
 and the flow run go side by side. It ends with a line of passed and failed checks. `.ci/run` on a clean clone with an empty HOME took 546 s on 5bda5b4 with the machine otherwise idle,
 658 s on 2bf328e and 744 s on 00f279d beside the release 1.0 run, 624 s on a8cdf0c beside the release 1.1 run (whose top repair round it pushed out of memory: run CI and `make
