@@ -419,6 +419,8 @@ Sign-off, as ``make signoff`` runs it (commit 4c561cd, 08:12 to 09:27 UTC for bo
   +17.01 ps, hold +2.03 ps at FF), clock slew 50.16 ps, IR 1.58% and 1.53%, power 146.4 mW. Failed: ``record``,
   "excepted_endpoints: 4654, recorded as 4590". The change gives the 32 ``cfg_rdata`` D pins a path from
   ``rst_cfg_n``, whose ``set_max_delay`` and hold false path then cover them in both modes (2 x 32 = 64 more).
+- ``make check-eco-xor-bad`` and ``make check-eco-wires-bad`` on this ECO level failed their bad inputs as they
+  should (one M4 shape added far from the change, one other wire moved before the finish).
 - ``signoff run signoff/pewsey_dacl_eco.toml --only exceptions --record`` renewed the figure in
   ``runs/signoff.csv`` (4,654). The top's whole ``--release`` run has not been repeated with it.
 

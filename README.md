@@ -145,8 +145,9 @@ floorplan and scan check, and `signoff run --early` on the placed slice and on t
 and the flow run go side by side. It ends with a line of passed and failed checks. `.ci/run` on a clean clone with an empty HOME took 546 s on 5bda5b4 with the machine otherwise idle,
 658 s on 2bf328e and 744 s on 00f279d beside the release 1.0 run, 624 s on a8cdf0c beside the release 1.1 run (whose top repair round it pushed out of memory: run CI and `make
 signoff` one at a time on a 47 GB machine), 542 s on a0e11a7 (10 of 10) with the machine otherwise idle, 820 s on 6b4fd58 (10 of 10) beside the release 1.2 run, whose top sign-off run lost its coverage bench build to it (signal 9), 488 s on 18a2cd0 (10 of 10) with the machine otherwise idle, 502 s on ed3e804 (11 of 11, the ECO copy's
-step added) with the machine otherwise idle, and 910 s on 4308b74 (13 of 13, the views checks added) beside the
-slice's layout.
+step added) with the machine otherwise idle, 910 s on 4308b74 (13 of 13, the views checks added) beside the
+slice's layout, 638 s on 4c561cd (14 of 14, the ECO's enable check added) beside the ECO stages, and 703 s on
+dd95b8c (14 of 14) beside the ECO's bad-input checks.
 
 Other targets: `make eco-source` (the release 1.3 patch applied to a copy of `rtl/` and `tb/` in `build/eco/`),
 `make synth-eco` (that copy synthesized with the top's settings), `make bench` (all release 1.2 bench runs in
