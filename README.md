@@ -29,8 +29,10 @@ the patched RTL, `[frozen]` (three gates excepted), the gate-level bench with `c
 `cfg_reset_answer`, drc, lvs and slack (setup +17.01 ps, hold +2.03 ps at FF), and failed one, `record`: the
 excepted endpoints rose from 4,590 to 4,654, since the read data's new reset term brings the 32 `cfg_rdata` D pins
 under the `rst_cfg_n` exceptions in both modes. The figure was renewed with `signoff run --only exceptions
---record` (runs/signoff.csv); the top's whole `--release` run has not been repeated since, so release 1.3 is not
-signed off. Open as well: release 1.3's own `make signoff` from a clean checkout, and the tag.
+--record` (runs/signoff.csv), and the top's whole `--release` run, repeated on the same build at commit 2264b4d,
+gave **SIGNOFF PASS** (31 items, 0 s); the project's summary over both levels and the own checks then reads
+"signed off". This build was not made by one `make signoff` from a clean checkout, so release 1.3 is not released:
+its own run and the tag are open.
 
 ## Targets and results
 
@@ -83,8 +85,8 @@ figures, the SLVT share, and releases 1.0, 1.1 and 1.2 themselves.
 Open: release 1.3 (runs/release_1.3.rst). Its RTL change and tests have landed and pass on the patched RTL
 (commit 4308b74: 328 port mutants, 325 killed, 3 equivalent), and the ECO of the current patch has run with both
 levels' sign-off runs as `make signoff` makes them (commit 4c561cd, above). The top's run failed only `record`,
-whose figure has been renewed since; the whole top run has not been repeated, release 1.3's own `make signoff`
-from a clean checkout has not run, and review rows 33 and 34 wait for it. The ECO's base cannot be release 1.2's own
+whose figure has been renewed since, and the top's repeated `--release` run gave SIGNOFF PASS. Release 1.3's own
+`make signoff` from a clean checkout has not run, and review rows 33 and 34 wait for it. The ECO's base cannot be release 1.2's own
 routed top: that database is gone with the build folder that made it, routed databases are not committed, and the
 top does not rebuild to release 1.2's figures (below). Nothing is in signoff/pending. The session macros' address
 window (28.43 ps against the closure plan's 30 ps) is below, with what limits it.
