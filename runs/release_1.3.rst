@@ -424,7 +424,7 @@ Sign-off, as ``make signoff`` runs it (commit 4c561cd, 08:12 to 09:27 UTC for bo
 - ``signoff run signoff/pewsey_dacl_eco.toml --only exceptions --record`` renewed the figure in
   ``runs/signoff.csv`` (4,654).
 - ``signoff run signoff/pewsey_dacl_eco.toml --release`` repeated on the same build at commit 2264b4d: SIGNOFF
-  PASS, 31 items passed (antenna, rebuilt and faults not applicable), 0 s, the same figures. The recipe's
+  PASS, 31 items passed (antenna, rebuilt and faults not applicable), 09:55 to 10:43 UTC, the same figures. The recipe's
   summary over this report, the slice's and the own checks reads "sign-off summary: signed off".
 
 The top's typical view

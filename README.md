@@ -30,7 +30,7 @@ the patched RTL, `[frozen]` (three gates excepted), the gate-level bench with `c
 excepted endpoints rose from 4,590 to 4,654, since the read data's new reset term brings the 32 `cfg_rdata` D pins
 under the `rst_cfg_n` exceptions in both modes. The figure was renewed with `signoff run --only exceptions
 --record` (runs/signoff.csv), and the top's whole `--release` run, repeated on the same build at commit 2264b4d,
-gave **SIGNOFF PASS** (31 items, 0 s); the project's summary over both levels and the own checks then reads
+gave **SIGNOFF PASS** (31 items, 09:55 to 10:43 UTC); the project's summary over both levels and the own checks then reads
 "signed off". This build was not made by one `make signoff` from a clean checkout, so release 1.3 is not released:
 its own run and the tag are open.
 
