@@ -42,7 +42,7 @@ setup and +5.95 ps of hold, clock slew 50.16 ps at TT, mean register latency 584
 drop 1.58% (VDD) and 1.53% (VSS), power 146.4 mW, 18,908 cells from synthesis and 17,418 logic cells, SLVT share
 passed. The table below is release 1.2's, as signed off.
 
-The picture is drawn from the DEF of the ECO'd top of commit 6b05b85's run, with the supply straps left out (`make build/phys/pewsey_dacl_eco/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from release 1.2 (commit 348fb89, runs/release_1.2.rst) where the row names it, from release 1.1 (commit 897043e, runs/release_1.1.rst) or release 1.0 (commit 2bf328e, runs/release_1.0.rst), or the run named otherwise.
+The picture is drawn from the DEF of the ECO'd top of commit 4c561cd's `make signoff`, with the supply straps left out (`make build/phys/pewsey_dacl_eco/6_final.png PHYS_IMAGE_STRAPS=`). Figures come from release 1.2 (commit 348fb89, runs/release_1.2.rst) where the row names it, from release 1.1 (commit 897043e, runs/release_1.1.rst) or release 1.0 (commit 2bf328e, runs/release_1.0.rst), or the run named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
